@@ -86,3 +86,13 @@ load_ff = 10
 [[goal]]
 figure = "bench_tile_cycles"
 max = 27000
+
+# throughput with every shot crossing a word edge: 64 shots a row, steady state
+[[goal]]
+figure = "bench_straddled_tile_cycles"
+max = 27000
+
+# outline at RTL freeze: 196.0 x 244.9 um, 50% utilization after placement
+[[goal]]
+figure = "die_area_um2"
+max = 48000
