@@ -2,7 +2,8 @@
 
 # design
 set DESIGN_NAME pec_engine
-set NUM_CORES 6
+# Make passes its thread count down, so that every stage runs on the same figure.
+set NUM_CORES [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 1}]
 
 # platform
 if {[info exists ::env(FLOW_HOME)]} {
