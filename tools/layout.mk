@@ -3,7 +3,7 @@
 LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
-LAYOUT_THREADS ?= 6
+LAYOUT_THREADS := $(THREADS)
 LAYOUT_TOOL := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl tools/layout.mk $(LAYOUT_HOOKS)
@@ -16,7 +16,7 @@ define layout_stage
 	@echo "layout: $(1) from flow/$(2).tcl"
 	@mkdir -p $(LAYOUT_DIR)/$(1)
 	@start=$$(date +%s); \
-	LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC="$(LAYOUT_SDC)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	THREADS=$(LAYOUT_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC="$(LAYOUT_SDC)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	    $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/$(1)/run.log flow/$(2).tcl 2>&1 \
 	    | sed -n -E '/$(LAYOUT_PROGRESS)/p'; \
 	test -s $(LAYOUT_DIR)/$(1)/figures.txt || { tail -30 $(LAYOUT_DIR)/$(1)/run.log; exit 1; }; \
