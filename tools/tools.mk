@@ -37,6 +37,8 @@ space := $(empty) $(empty)
 
 -include tools/layout.mk
 -include tools/checks.mk
+-include tools/narrow.mk
+-include tools/views.mk
 
 # synthesis
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
