@@ -300,6 +300,9 @@ module pec_engine
   logic [1:0]        rb_ras_wr_valid;
   logic [1:0][5:0]   rb_ras_wr_addr;
   logic [1:0][63:0]  rb_ras_wr_data;
+  logic [1:0]        rb_ras_carry_valid;
+  logic [1:0][5:0]   rb_ras_carry_addr;
+  logic [1:0][10:0]  rb_ras_carry_data;
   logic              rb_rf_rd_valid;
   logic              rb_rf_rd_lane;
   logic [5:0]        rb_rf_rd_addr;
@@ -330,6 +333,9 @@ module pec_engine
     .rb_wr_valid    (rb_ras_wr_valid),
     .rb_wr_addr     (rb_ras_wr_addr),
     .rb_wr_data     (rb_ras_wr_data),
+    .rb_carry_valid (rb_ras_carry_valid),
+    .rb_carry_addr  (rb_ras_carry_addr),
+    .rb_carry_data  (rb_ras_carry_data),
     .ras_done_row   (ras_done_row),
     .rf_read_row    (rf_read_row),
     .active         (raster_active)
@@ -345,6 +351,9 @@ module pec_engine
     .ras_wr_valid(rb_ras_wr_valid),
     .ras_wr_addr (rb_ras_wr_addr),
     .ras_wr_data (rb_ras_wr_data),
+    .ras_carry_valid(rb_ras_carry_valid),
+    .ras_carry_addr (rb_ras_carry_addr),
+    .ras_carry_data (rb_ras_carry_data),
     .rf_rd_valid (rb_rf_rd_valid),
     .rf_rd_lane  (rb_rf_rd_lane),
     .rf_rd_addr  (rb_rf_rd_addr),

@@ -23,6 +23,9 @@ module rasterizer
   output logic [1:0]            rb_wr_valid,
   output logic [1:0][5:0]       rb_wr_addr,
   output logic [1:0][63:0]      rb_wr_data,
+  output logic [1:0]            rb_carry_valid,
+  output logic [1:0][5:0]       rb_carry_addr,
+  output logic [1:0][10:0]      rb_carry_data,
   output logic [15:0]           ras_done_row,
   input  logic [15:0]           rf_read_row,
   output logic                  active
@@ -94,16 +97,14 @@ module rasterizer
   logic [16:0]  bottom_left;
   logic [16:0]  bottom_right;
 
-  // word request, one shot and one or two beats
+  // word request, one shot a beat
   logic                  req_valid;
   logic                  req_load;
-  logic                  req_done;
-  logic                  req_beat;
-  logic                  req_two_beats;
   logic [15:0]           req_row;
   logic [6:0]            req_col;
   logic                  req_col_next;
   logic [4:0]            req_word_next;
+  logic                  req_carry;
   logic [1:0]            req_use;
   logic [1:0]            req_slot;
   logic [1:0][10:0]      req_left;
@@ -121,6 +122,9 @@ module rasterizer
   logic [1:0]            need_read;
   logic [1:0]            lane_free;
   logic                  fire;
+  logic [1:0]            carry_write;
+  logic [1:0][5:0]       carry_addr;
+  logic [1:0][10:0]      carry_add;
 
   // read-add-write loop
   logic [1:0]            loop_write;
@@ -296,7 +300,7 @@ module rasterizer
       req_col       <= mul_col;
       req_col_next  <= mul_col_next;
       req_word_next <= mul_col[6:2] + 5'd1;
-      req_two_beats <= mul_col_next & (mul_col[1:0] == 2'd3);
+      req_carry     <= mul_col_next & (mul_col[1:0] == 2'd3);
       for (int lane = 0; lane < 2; lane++) begin
         if (mul_row[0] == 1'(lane)) begin
           req_use[lane]   <= 1'b1;
@@ -310,15 +314,6 @@ module rasterizer
           req_right[lane] <= bottom_right[16:6];
         end
       end
-    end
-  end
-
-  // step through the beats of a shot that crosses a word edge
-  always_ff @(posedge clk) begin
-    if (reset || req_load) begin
-      req_beat <= 1'b0;
-    end else if (fire) begin
-      req_beat <= 1'b1;
     end
   end
 
@@ -351,14 +346,13 @@ module rasterizer
 
   assign window_ok = entered ? enter_ok : hold_ok;
 
-  // place the overlaps in the word of this beat
+  // place the overlaps in the shot's word
+  // The part that crosses into the next word goes to the row buffer's carry store instead.
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      beat_addr[lane] = {req_slot[lane], req_beat ? req_word_next : req_col[6:2]};
+      beat_addr[lane] = {req_slot[lane], req_col[6:2]};
       for (int pos = 0; pos < 4; pos++) begin
-        if (req_beat) begin
-          beat_add[lane][pos] = (pos == 0) ? req_right[lane] : 11'd0;
-        end else if (req_col[1:0] == 2'(pos)) begin
+        if (req_col[1:0] == 2'(pos)) begin
           beat_add[lane][pos] = req_left[lane];
         end else if (req_col_next && 3'(req_col[1:0]) + 3'd1 == 3'(pos)) begin
           beat_add[lane][pos] = req_right[lane];
@@ -380,8 +374,7 @@ module rasterizer
 
   // issue both lanes of a beat together
   assign fire     = req_valid & window_ok & lane_free[0] & lane_free[1];
-  assign req_done = fire & (~req_two_beats | req_beat);
-  assign req_load = ~req_valid | req_done;
+  assign req_load = ~req_valid | fire;
   assign mul_load = req_load | ~mul_valid;
   assign dec_load = mul_load | ~dec_valid;
 
@@ -420,6 +413,28 @@ module rasterizer
   assign rb_wr_addr  = loop_addr;
   assign rb_wr_data  = loop_sum;
 
+  // send the crossing part to the carry store alongside the write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      carry_write <= '0;
+    end else begin
+      carry_write <= {fire & req_use[1] & req_carry, fire & req_use[0] & req_carry};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fire) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        carry_addr[lane] <= {req_slot[lane], req_word_next};
+        carry_add[lane]  <= req_right[lane];
+      end
+    end
+  end
+
+  assign rb_carry_valid = carry_write;
+  assign rb_carry_addr  = carry_addr;
+  assign rb_carry_data  = carry_add;
+
   // keep the sum for forwarding
   // It is taken in every cycle without an enable, because a forward only ever follows a write.
   always_ff @(posedge clk) begin
@@ -451,6 +466,7 @@ module rasterizer
                 | dec_valid
                 | mul_valid
                 | req_valid
-                | (|loop_write);
+                | (|loop_write)
+                | (|carry_write);
 
 endmodule

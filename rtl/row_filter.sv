@@ -31,7 +31,7 @@ module row_filter
 
   // Stages are counted from a column's read request. The sample arrives at FEED, the
   // window holds its last partner at CENTRE, and out_* carry the result at DEPTH.
-  localparam int FEED   = 2;
+  localparam int FEED   = 3;
   localparam int CENTRE = FEED + H;
   localparam int DEPTH  = CENTRE + 4;
 

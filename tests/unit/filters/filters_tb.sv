@@ -351,18 +351,24 @@ module filters_tb;
     end
   end
 
-  // row buffer: four rolling rows, data two cycles after the request
+  // row buffer: four rolling rows, data three cycles after the request
   logic [63:0] rb_mem [2][64];
   logic        rb_req_q;
   logic        rb_lane_q;
   logic [5:0]  rb_addr_q;
+  logic        rb_data_pending;
+  logic [63:0] rb_data_q;
 
   always @(posedge clk) begin
-    rb_req_q  <= rb_rd_valid;
-    rb_lane_q <= rb_rd_lane;
-    rb_addr_q <= rb_rd_addr;
+    rb_req_q        <= rb_rd_valid;
+    rb_lane_q       <= rb_rd_lane;
+    rb_addr_q       <= rb_rd_addr;
+    rb_data_pending <= rb_req_q;
     if (rb_req_q) begin
-      rb_rd_data <= rb_mem[rb_lane_q][rb_addr_q];
+      rb_data_q <= rb_mem[rb_lane_q][rb_addr_q];
+    end
+    if (rb_data_pending) begin
+      rb_rd_data <= rb_data_q;
     end
   end
 

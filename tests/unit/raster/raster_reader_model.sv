@@ -27,7 +27,7 @@ module raster_reader_model
     logic [31:0] word;
   } read_t;
 
-  read_t flight [3];
+  read_t flight [4];
   int    job;
   int    row;
   int    word;
@@ -53,20 +53,21 @@ module raster_reader_model
       bit    turn;
       bit    row_ready;
 
-      // check the word requested three edges ago, now on rf_rd_data
-      if (flight[2].valid && !flight[2].dummy) begin
+      // check the word requested four edges ago, now on rf_rd_data
+      if (flight[3].valid && !flight[3].dummy) begin
         for (int pos = 0; pos < 4; pos++) begin
           int unsigned expected;
           int unsigned actual;
-          expected = expected_sample(flight[2].job, flight[2].row, 4 * flight[2].word + pos);
+          expected = expected_sample(flight[3].job, flight[3].row, 4 * flight[3].word + pos);
           actual   = rf_rd_data[16 * pos +: 16];
           if (actual != expected) begin
             fail($sformatf("density job %0d row %0d col %0d is %0d, expected %0d",
-                           flight[2].job, flight[2].row, 4 * flight[2].word + pos, actual, expected));
+                           flight[3].job, flight[3].row, 4 * flight[3].word + pos, actual, expected));
           end
         end
         words_checked <= words_checked + 1;
       end
+      flight[3] = flight[2];
       flight[2] = flight[1];
       flight[1] = flight[0];
 

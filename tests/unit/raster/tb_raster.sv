@@ -53,6 +53,9 @@ module tb_raster;
   logic [1:0]         rb_wr_valid;
   logic [1:0][5:0]    rb_wr_addr;
   logic [1:0][63:0]   rb_wr_data;
+  logic [1:0]         rb_carry_valid;
+  logic [1:0][5:0]    rb_carry_addr;
+  logic [1:0][10:0]   rb_carry_data;
   logic [1:0][63:0]   dut_rd_data;
   longint             lane_reads = 0;
   logic               corrupt_read;
@@ -83,6 +86,9 @@ module tb_raster;
   logic [1:0]         free_rb_wr_valid;
   logic [1:0][5:0]    free_rb_wr_addr;
   logic [1:0][63:0]   free_rb_wr_data;
+  logic [1:0]         free_rb_carry_valid;
+  logic [1:0][5:0]    free_rb_carry_addr;
+  logic [1:0][10:0]   free_rb_carry_data;
   logic [15:0]        free_done_row;
   logic               free_active;
 
@@ -266,6 +272,9 @@ module tb_raster;
     .rb_wr_valid  (rb_wr_valid),
     .rb_wr_addr   (rb_wr_addr),
     .rb_wr_data   (rb_wr_data),
+    .rb_carry_valid (rb_carry_valid),
+    .rb_carry_addr  (rb_carry_addr),
+    .rb_carry_data  (rb_carry_data),
     .ras_done_row (ras_done_row),
     .rf_read_row  (dut_read_row),
     .active       (active)
@@ -292,6 +301,9 @@ module tb_raster;
     .rb_wr_valid  (free_rb_wr_valid),
     .rb_wr_addr   (free_rb_wr_addr),
     .rb_wr_data   (free_rb_wr_data),
+    .rb_carry_valid (free_rb_carry_valid),
+    .rb_carry_addr  (free_rb_carry_addr),
+    .rb_carry_data  (free_rb_carry_data),
     .ras_done_row (free_done_row),
     .rf_read_row  (dut_read_row),
     .active       (free_active)
@@ -318,6 +330,9 @@ module tb_raster;
     .ras_wr_valid (rb_wr_valid),
     .ras_wr_addr  (rb_wr_addr),
     .ras_wr_data  (rb_wr_data),
+    .ras_carry_valid (rb_carry_valid),
+    .ras_carry_addr  (rb_carry_addr),
+    .ras_carry_data  (rb_carry_data),
     .rf_rd_valid  (rf_rd_valid),
     .rf_rd_lane   (rf_rd_lane),
     .rf_rd_addr   (rf_rd_addr),
@@ -371,6 +386,7 @@ module tb_raster;
           && rsp_ready === free_rsp_ready
           && rb_rd_valid === free_rb_rd_valid
           && rb_wr_valid === free_rb_wr_valid
+          && rb_carry_valid === free_rb_carry_valid
           && ras_done_row === free_done_row
           && active === free_active;
       for (int lane = 0; lane < 2; lane++) begin
@@ -378,6 +394,9 @@ module tb_raster;
           same = 1'b0;
         end
         if (rb_wr_valid[lane] && {rb_wr_addr[lane], rb_wr_data[lane]} !== {free_rb_wr_addr[lane], free_rb_wr_data[lane]}) begin
+          same = 1'b0;
+        end
+        if (rb_carry_valid[lane] && {rb_carry_addr[lane], rb_carry_data[lane]} !== {free_rb_carry_addr[lane], free_rb_carry_data[lane]}) begin
           same = 1'b0;
         end
       end
