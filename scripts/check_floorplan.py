@@ -194,13 +194,40 @@ def sync_instance_names(modules):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, listed=()):
         self.failures = 0
+        self.listed = set(listed)
+        self.seen = set()
 
+    # A miss listed under own:floorplan:NAME in the pending list stays open instead of failing,
+    # and a listed item that passes fails, so the list never outlives its miss.
     def check(self, name, ok, detail):
-        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
-        if not ok:
+        key = name.replace(" ", "_")
+        listed = key in self.listed
+        self.seen.add(key)
+        if ok and listed:
+            print(f"FAIL {name}: {detail}, but listed as open; remove own:floorplan:{key} from the pending list")
             self.failures += 1
+        elif not ok and listed:
+            print(f"OPEN {name}: {detail}, listed as own:floorplan:{key}")
+        else:
+            print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+            self.failures += not ok
+
+    def close(self):
+        for key in sorted(self.listed - self.seen):
+            print(f"FAIL own:floorplan:{key}: listed as open, but no such check ran")
+            self.failures += 1
+
+
+def read_pending(path):
+    listed = []
+    with open(path) as pending:
+        for line in pending:
+            fields = line.split()
+            if fields and fields[0].startswith("own:floorplan:"):
+                listed.append(fields[0].split(":", 2)[2])
+    return listed
 
 
 def unit_macros(design, master, unit):
@@ -499,6 +526,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
     parser.add_argument("--chains", help="chain list written by the stitch, compared with the DEF")
+    parser.add_argument("--pending", help="pending list whose own:floorplan rows are open misses")
     args = parser.parse_args()
 
     settings = read_settings(os.path.abspath(args.settings))
@@ -508,7 +536,7 @@ def main():
     cells = read_lef(lefs)
     print(f"check: reading {args.def_file}")
     design = read_def(args.def_file)
-    report = Report()
+    report = Report(read_pending(args.pending) if args.pending else ())
 
     # outline and utilization
     left, bottom, right, top = design["die"]
@@ -535,6 +563,7 @@ def main():
     check_pins(report, design, settings)
     check_layers(report, design, settings)
     check_scan(report, design, cells, settings, args.chains)
+    report.close()
 
     print(f"check: {report.failures} failed")
     return 1 if report.failures else 0
