@@ -100,7 +100,7 @@ gds: $(LAYOUT_GDS)
 layout-picture: $(LAYOUT_DIR)/3_place/$(TOP).png
 
 layout-check: $(PLACED_DEF)
-	python3 scripts/check_floorplan.py $(PLACED_DEF) --chains $(LAYOUT_DIR)/3_place/scan_chains.tsv
+	python3 scripts/check_floorplan.py $(PLACED_DEF) --chains $(LAYOUT_DIR)/3_place/scan_chains.tsv --pending signoff/pending
 
 layout-check-bad:
 	@echo "layout: the floorplan check must reject $(FLOORPLAN_BAD)"
