@@ -3,39 +3,104 @@ Paihia-PEC integration notes
 
 Paihia-PEC is delivered as one flat ASAP7 block. Eight copies sit on the
 data-path chip, each between the tile dispatcher (west) and the shot formatter
-(east), with the register bus on its north edge.
+(east), with the register bus on its north edge. The block comes in two
+revisions with the same netlist, pins and timing intent:
+
+================== ===================== =====================================
+revision           outline (w x h)       status
+================== ===================== =====================================
+pec_engine         196.0 x 244.9 um      signed off, layout of commit
+                                         ``cac6363``
+pec_engine_narrow  about 190.1 x 244.9   the base with the east strip of 3%
+                   um                    of the width removed; not yet signed
+                                         off, so its outline is confirmed by
+                                         its own layout
+================== ===================== =====================================
+
+Both revisions keep the module, LEF macro and Liberty cell name
+``pec_engine``. A chip that uses both must rename one of them in every view.
+
+Unless a figure names another run, the base figures below come from the full
+sign-off of commit ``cac6363`` (run record "Sign-off of the frozen outline")
+and from the project's own clock check on the same layout. The narrow
+revision has not been measured yet, and its rows are marked as gaps.
 
 Outline and pins
 ----------------
 
-The block is a rectangle whose height is 1.25 times its width. The width is set
-in ``flow/settings.tcl`` (``DIE_WIDTH``) and the layout scripts derive every
-other size from it. Pins sit on the edge of their interface.
+The block is a rectangle whose height is 1.25 times the base width. The width
+is set in ``flow/settings.tcl`` (``DIE_WIDTH``), and the layout scripts derive
+every other size from it. The narrow revision moves only the east pins, which
+stay at the same heights on the new east edge. Pins sit on the edge of their
+interface:
 
-============== ======== ===============================================
-interface      edge     layer
-============== ======== ===============================================
-shot input     west     M4, lower part of the edge, under the store
-dose output    east     M4, in the strip that holds no macro
-register port  north    M5
-scan           north    M5
-clk, rst_n     south    M5, in the middle of the edge
-============== ======== ===============================================
+============== ======== ====== ================================== =====
+interface      edge     layer  span on the edge (base)            pins
+============== ======== ====== ================================== =====
+shot input     west     M4     y = 2.076 to 33.948 um             66
+dose output    east     M4     y = 120.060 to 123.228 um          34
+register port  north    M5     x = 100.092 to 169.980 um          77
+scan           north    M5     chain pairs at x = 13.5 to 182.5   18
+                               um, controls and chain 7 at
+                               x = 90.0 to 98.5 um
+clk, rst_n     south    M5     x = 97.020 and 98.988 um           2
+============== ======== ====== ================================== =====
 
-``flow/pins.tcl`` writes the pin placement, and the routed DEF holds it. Signals
-use M1 to M7. M8 and M9 carry the power grid, and the block's supply pins
-(``VDD``, ``VSS``) are on M9.
+The register port includes ``reg_clk`` and ``reg_rst_n``. The full table (name,
+direction, edge, layer, pin centre in um) is generated from each routed DEF by
+``scripts/pin_table.py`` into ``build/views/<revision>/pins.csv``. You can
+regenerate it with ``make views``, or for one DEF with
+``python3 scripts/pin_table.py DEF -o pins.csv``.
+
+Signals use M1 to M7. M8 and M9 carry the power grid, and the block's supply
+pins (``VDD``, ``VSS``) are its 18 M9 straps each, 1.6 um wide at a 10.8 um
+pitch. The abstract blocks every layer from M1 to M9 over the whole die, so
+the top level must not route across the block. It reaches the supplies on the
+M9 pin shapes.
 
 Clocks and timing
 -----------------
 
 ``clk`` enters at the middle of the south edge. The tree is balanced to at most
-350 ps of insertion delay at the slow corner, to every flop and macro clock pin,
-so that the dispatcher and formatter can balance to it. The stream ports are
-timed against the mean clock arrival at the block's registers at every corner,
-so your top-level budget of 450 ps (west) and 400 ps (east) includes that
-arrival. ``reg_clk`` is asynchronous to ``clk``. The constraints of both modes
-are in ``constraints/``.
+350 ps of insertion delay at the slow corner, to every flop and macro clock
+pin, so that the dispatcher and formatter can balance to it. ``reg_clk`` is
+asynchronous to ``clk``. A register access crosses between them as a request
+and an acknowledge, each through a two-flop synchronizer. Every input is
+assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output to drive 10 fF.
+
+============================== ============== ============== ===============
+figure (base, func mode)       clk, SS        clk, FF        reg_clk, SS / FF
+============================== ============== ============== ===============
+insertion delay, own check     223.3 to       145.0 to       71.7 to 73.5 /
+                               254.1 ps       164.5 ps       46.1 to 47.8 ps
+skew, own check                30.9 ps        19.5 ps        1.8 / 1.7 ps
+mean arrival, sign-off         239.4 ps       154.4 ps       73.9 / 47.7 ps
+range with early and late      208.5 to       not reported   66.7 to 78.9 ps
+derate, final stage            272.2 ps                      (SS only)
+narrow revision                not measured   not measured   not measured
+============================== ============== ============== ===============
+
+The clock check reaches 7,859 sinks of ``clk`` (22 of them macro clock pins)
+and 63 of ``reg_clk``. The final-stage figures come from the layout flow's own
+report of the same layout (``clock_latency.rpt``), whose early and late derates
+widen the range.
+
+The stream ports are budgeted against the mean clock arrival at the block's
+registers, at every corner. An input delay of 450 ps (west) means that the
+word reaches the pin at most 450 ps after the clock edge has reached the
+block's registers on average. An output delay of 400 ps (east) means that the
+formatter needs the word 400 ps before the next such edge. Measured from the
+edge at the ``clk`` pin, the west input may therefore arrive 450 ps plus the
+mean arrival after the edge (689 ps at SS), and your top-level budget must
+include that arrival. The register port has 5.0 ns each way against
+``reg_clk`` in the same way.
+
+Because an SDC cannot hold a mean, the hand-off SDC names a reference register
+with ``-reference_pin``, the one that the final layout stage found nearest the
+mean at both corners. Timers differ in which arrival of that register they take
+for an output's setup check. OpenSTA, which sign-off runs, takes the late one.
+The layout flow's timer takes the early one, and its output slack at SS reads
+up to 30 ps below sign-off's (``compare.txt``).
 
 Power
 -----
@@ -43,21 +108,96 @@ Power
 The static IR-drop analysis takes these macro powers, which the sign-off
 configuration also uses:
 
-==================== =========
-macro                power
-==================== =========
-fakeram7_2048x39     3.0 mW
-fakeregfile_128x64   2.0 mW
-fakeregfile_64x64    1.5 mW
-==================== =========
+==================== ====== =========
+macro                count  power
+==================== ====== =========
+fakeram7_2048x39     4      3.0 mW
+fakeregfile_128x64   7      2.0 mW
+fakeregfile_64x64    2      1.5 mW
+==================== ====== =========
 
-The block is held to 2% drop on each rail. In the chip, the top level's own drop
-comes on top of the block's, so the two levels must share the budget.
+The macros thus add 29.0 mW. The sign-off power figure of the whole base block
+is 109.8 mW.
+
+The block is held to 2% static drop on each rail, measured from its own M9 pin
+shapes, all 18 of each rail held ideal. The base measured 1.34% on ``VDD`` and
+1.40% (9.8 mV) on ``VSS``. At the chip the top level's drop to those shapes
+comes on top of the block's, so the two levels must share the chip's budget.
+Size the top-level grid so that its own drop at the block's M9 pins stays
+within the chip's budget less 1.40%. Where the chip holds the whole path to
+2%, that leaves 0.6% (4.2 mV) to the top level. Feed every strap, because the
+block's figure assumes that all 18 are supplied. The narrow revision's drop
+has not been measured.
 
 Views
 -----
 
-``make gds`` leaves the routed DEF, the GDS, the final netlist and the SPEF in
-``build/layout/final/``. The SDC of each mode is in ``constraints/``. The SRAM
-timing rests on typical-only views with a 10% derate, so every figure on paths
-through a macro is an estimate.
+``make views`` builds the views of both revisions, and ``make views-base`` or
+``make views-narrow`` builds one. Each revision's views land in
+``build/views/<revision>/``:
+
+=========================== =================================================
+file                        contents
+=========================== =================================================
+``pec_engine.gds``          layout, copied from the final layout stage
+``pec_engine.odb``,         routed database and DEF, copied
+``pec_engine.def``
+``pec_engine.lef``          abstract, every used layer blocked over the die
+``pec_engine_slow.lib``     timing model at SS (0.63 V, 100 C), func mode
+``pec_engine_fast.lib``     timing model at FF (0.77 V, 0 C), func mode
+``pec_engine.v``            final netlist, without taps and fill
+``pec_engine.spef``         parasitics of the final extraction, for both
+                            corners
+``pec_engine_func.sdc``,    constraints of each mode, generated
+``pec_engine_shift.sdc``
+``pins.csv``                pin table
+``compare.txt``             the models' port timing against flat timing
+=========================== =================================================
+
+The base views come from ``build/layout/final`` and the narrow ones from
+``build/narrow/final``. They follow the content of the routed layout, so a
+layout that is rebuilt unchanged leaves them as they are. The ``.odb`` is the
+layout tool's own database, so read the DEF in OpenROAD.
+
+ASAP7 has one set of extraction rules, which serves the slow and the fast
+corner alike, so one SPEF stands for both. Sign-off's own extraction shows the
+same (40.21 pF of wire at SS and at FF).
+
+The SDC of each mode is written by ``scripts/handoff_sdc.py`` from the
+constraints in ``constraints/``, with each sourced file inlined, the variables
+replaced by their values and the mean-arrival budgets resolved to the reference
+register of that revision's layout. It reads alone in a fresh session.
+
+Each timing model is written in a session of its own, with only that corner's
+libraries and the SPEF loaded, because a session that holds both corners gives
+the fast model the slow clock-to-output and hides hold misses at the top. The
+models come from the func constraints without ``set_driving_cell``, so that no
+driver on ``clk`` is counted into every arc. Shift timing at the top needs the
+netlist, SPEF and shift SDC. Note these points when you use the models:
+
+- The delay arcs (clock to output and the clock tree paths) carry no on-chip
+  variation derate. Apply the block's 5% (0.95 early, 1.05 late) to the
+  instance at the top.
+- The setup and hold arcs already include the derates but no clock
+  uncertainty, which the top level adds (30 ps setup, 8 ps hold).
+- The model writer leaves out the crossing exceptions, which name clocks with
+  ``-to``. No port path crosses between the clocks, so the port arcs are not
+  affected.
+
+``make views`` reads every view back, one fresh session for each mode: the
+LEF, both models, the netlist, the mode's SDC and the SPEF. It fails on a read
+error, a constraint gap or a pin that the netlist, the abstract and the models
+do not agree on. It then compares each model's port arcs with flat timing of
+the routed block at the same corner. On the base, every port group agreed
+within 3.1 ps (``compare.txt``, from the views of commit ``cac6363``'s layout).
+
+SRAM timing
+-----------
+
+The three macro types have typical timing views only. The flow and sign-off
+use them at every corner with a 10% derate, so every figure on a path through
+a macro is an estimate. This covers the block's internal setup and hold
+slack, the minimum period in the models and the fixed macro powers of the
+drop analysis. The port arcs do not pass through a macro, because every stream
+port is registered next to the pin (interface guide, section "Streams") and so
+is the register port.
