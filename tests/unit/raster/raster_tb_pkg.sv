@@ -264,6 +264,21 @@ package raster_tb_pkg;
     add_excluded_shot();
     end_tile();
 
+    // drop the carry past the last column word of a 100-column tile, then read
+    // the same slots at full width
+    begin_tile(100, 4);
+    for (int row = 0; row < 4; row++) begin
+      add_shot(99 * 16 + 8, row * 16 + 8, 16, 16, 511);
+      add_shot(95 * 16 + 8, row * 16 + 8, 16, 16, 400);
+    end
+    end_tile();
+    begin_tile(128, 8);
+    for (int row = 0; row < 8; row += 2) begin
+      add_shot(99 * 16, row * 16, 16, 16, 200);
+      add_shot(103 * 16 + 8, row * 16 + 8, 16, 16, 300);
+    end
+    end_tile();
+
     // single sample
     begin_tile(1, 1);
     add_shot(8, 8, 16, 16, 511);
