@@ -65,6 +65,8 @@
       "+test=counts",
       "+test=edges",
       "+test=clustered",
+      "+test=straddled",
+      "+test=class_edge",
       "+test=stalls +stalls=1 +seed=3",
       "+test=reset_core",
       "+test=reset_reg",

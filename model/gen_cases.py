@@ -2,6 +2,7 @@
 # Paihia-PEC testbench cases
 
 import argparse
+import functools
 import os
 import random
 import sys
@@ -186,6 +187,21 @@ def spread_shots(rng, cols, rows, count, low_dose=16, high_dose=255):
     return words
 
 
+def straddled_shots(rng, per_row, rows, cols=128, row_fraction=8):
+    # One-sample squares at x = 4k + 3.5 cover the last column of exposure word k and the first of
+    # word k + 1, the worst alignment in x. A row fraction of 8 sixteenths also puts each shot across
+    # two rows. Every word k is used equally often in a row, the spare ones picked at random.
+    words = cols // 4
+    shots = []
+    for row in range(rows):
+        columns = [k for _ in range(per_row // words) for k in range(words)]
+        columns += rng.sample(range(words), per_row % words)
+        rng.shuffle(columns)
+        for k in columns:
+            shots.append(pm.shot_word(64 * k + 56, row * 16 + row_fraction, 15, 15, rng.randint(32, 255)))
+    return shots
+
+
 def shot_row(word):
     return (word >> 20) & 0x3F
 
@@ -260,6 +276,7 @@ def run_workload(case, rng):
     for _ in range(4):
         case.tile(128, 64, row_shots(rng, 128, 64, 64))
     case.figure("tile_cycles")
+    case.figure("tile_latency_cycles")
 
 
 def size_shots(rng, cols, rows):
@@ -535,20 +552,17 @@ def run_clustered(case, rng):
     case.program(WORKLOAD_SET)
     case.write(pm.REG_CONTROL, 0)
 
-    case.comment("4096 shots in rows 0 to 31, 128 a row")
-    case.tile(128, 64, row_shots(rng, 128, 32, 128))
+    case.comment("three tiles of 4096 shots in rows 0 to 31, 128 a row")
+    for _ in range(3):
+        case.tile(128, 64, row_shots(rng, 128, 32, 128))
     case.figure("clustered_cycles")
-    case.drain()
 
-    case.comment("64 shots a row, each one sample square at x = 4k + 3.5")
-    words = []
-    for row in range(64):
-        for offset in (0, 8):
-            for k in range(32):
-                words.append(pm.shot_word(64 * k + 56, row * 16 + offset, 15, 15, rng.randint(32, 255)))
-    case.tile(128, 64, words)
+    # Keep these shots inside their rows, so that the word straddle in x is measured alone.
+    # The straddled run adds the row straddle and is the worst case.
+    case.comment("three tiles of 64 shots a row, each one sample square at x = 4k + 3.5 and y = r")
+    for _ in range(3):
+        case.tile(128, 64, straddled_shots(rng, 64, 64, row_fraction=0))
     case.figure("aligned_cycles")
-    case.drain()
 
     # Every shot of the last two rows waits for the last exposure row, so they all leave
     # at the pace of the updater and its store reads.
@@ -556,6 +570,17 @@ def run_clustered(case, rng):
     words = [value for value in row_shots(rng, 16, 4, 40, first_row=2) if one_word(value, 16)]
     case.tile(16, 4, words)
     case.burst(len(words))
+
+
+def run_straddled(case, rng, per_row=64, rows=63, figure="straddled_tile_cycles"):
+    case.program(WORKLOAD_SET)
+    case.write(pm.REG_CONTROL, 0)
+
+    case.comment(f"three tiles of {per_row} shots a row in rows 0 to {rows - 1}, "
+                 "each one sample square at x = 4k + 3.5 and y = r + 0.5")
+    for _ in range(3):
+        case.tile(128, 64, straddled_shots(rng, per_row, rows))
+    case.figure(figure)
 
 
 def run_stalls(case, rng):
@@ -735,6 +760,8 @@ RUNS = {
     "counts": (run_counts, 303),
     "edges": (run_edges, 404),
     "clustered": (run_clustered, 505),
+    "straddled": (functools.partial(run_straddled, per_row=64, rows=63), 1111),
+    "class_edge": (functools.partial(run_straddled, per_row=64, rows=64, figure="class_edge_tile_cycles"), 1212),
     "stalls": (run_stalls, 606),
     "reset_core": (run_reset_core, 707),
     "reset_reg": (run_reset_reg, 808),

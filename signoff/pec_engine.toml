@@ -26,6 +26,14 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# Unit clocks while idle. The design's bench may only use the ports, so this build watches the unit
+# clock gates through the project's cell model. Gate-level runs do not use it.
+[[extra_bench]]
+top = "pec_engine_tb"
+files = ["tb/models/icg_cell.sv", "tb/pec_engine_tb.sv"]
+defines = ["GATE_WATCH"]
+plusargs = ["+test=edges"]
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

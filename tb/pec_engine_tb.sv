@@ -13,6 +13,7 @@ module pec_engine_tb;
   localparam longint      RUN_LIMIT_CYCLES   = 2000000;
   localparam int          ACCESS_LIMIT       = 1000;
   localparam int          IDLE_CHECK_CYCLES  = 2000;
+  localparam int          GATE_SETTLE_CYCLES = 200;
   localparam int          ERROR_LIMIT        = 8;
   localparam longint      ERROR_TAIL_CYCLES  = 1000;
   localparam int          HOLD_BLOCKED       = 16;
@@ -171,7 +172,7 @@ module pec_engine_tb;
   longint forgiven;
   longint tiles_done;
   longint last_word_cycle[$];
-  longint tile_span[$];
+  longint header_offer[$];
   longint out_cycle[$];
   longint outstall_until;
   int     ready_run;
@@ -578,9 +579,7 @@ module pec_engine_tb;
     if (word[20]) begin
       tiles_done++;
       last_word_cycle.push_back(cycle);
-      if (tile_offer.size() > 0) begin
-        tile_span.push_back(cycle - tile_offer.pop_front());
-      end
+      header_offer.push_back(tile_offer.size() > 0 ? tile_offer.pop_front() : -1);
       $display("bench: tile %0d done at cycle %0d, %0d words out", tiles_done, cycle, words_out);
     end
   endfunction
@@ -918,23 +917,27 @@ module pec_engine_tb;
 
   // Figures
 
-  // tile_cycles is the steady-state tile time, the clk cycles between the last output words of the last two tiles.
-  // Other figures are the cycles from the first offer of the latest finished tile's header to its last word.
+  // A figure is the steady-state tile time, the clk cycles between the last words of the last two tiles.
+  // Each of those tiles must have had its header offered before the tile ahead of it left, or the
+  // difference would hold idle time. tile_latency_cycles is the exception: the run's first tile, which
+  // meets an idle engine, from the first offer of its header to its last word.
   function automatic void print_figure(string name);
-    if (name == "tile_cycles") begin
-      if (last_word_cycle.size() < 2) begin
-        fail("figure tile_cycles needs two finished tiles");
+    int last;
+    last = last_word_cycle.size() - 1;
+    if (name == "tile_latency_cycles") begin
+      if (last < 0 || header_offer[0] < 0) begin
+        fail("figure tile_latency_cycles needs a finished tile whose header was seen");
       end else begin
-        $display("FIGURE tile_cycles %0d", last_word_cycle[last_word_cycle.size() - 1] - last_word_cycle[last_word_cycle.size() - 2]);
+        $display("FIGURE %s %0d", name, last_word_cycle[0] - header_offer[0]);
       end
-    end else if (name == "clustered_cycles" || name == "aligned_cycles") begin
-      if (tile_span.size() == 0) begin
-        fail($sformatf("figure %s needs a finished tile", name));
-      end else begin
-        $display("FIGURE %s %0d", name, tile_span[tile_span.size() - 1]);
-      end
+    end else if (last < 2) begin
+      fail($sformatf("figure %s needs three finished tiles, %0d finished", name, last + 1));
+    end else if (header_offer[last] < 0 || header_offer[last] >= last_word_cycle[last - 1] ||
+                 header_offer[last - 1] < 0 || header_offer[last - 1] >= last_word_cycle[last - 2]) begin
+      fail($sformatf("figure %s needs its last three tiles back to back, but tile %0d or %0d was offered after the tile ahead had left",
+                     name, last, last + 1));
     end else begin
-      fail($sformatf("figure %s is not measured by this bench", name));
+      $display("FIGURE %s %0d", name, last_word_cycle[last] - last_word_cycle[last - 1]);
     end
   endfunction
 
@@ -1024,10 +1027,18 @@ module pec_engine_tb;
     int flushes;
 
     waiting_for = "the idle check";
-    repeat (IDLE_CHECK_CYCLES) begin
+    for (int i = 0; i < IDLE_CHECK_CYCLES; i++) begin
+`ifdef GATE_WATCH
+      if (i == GATE_SETTLE_CYCLES) begin
+        open_gate_window();
+      end
+`endif
       last_progress = cycle;
       @(negedge clk);
     end
+`ifdef GATE_WATCH
+    close_gate_window();
+`endif
     words   = 0;
     flushes = 0;
     for (int i = expect_index; i < expected_word.size(); i++) begin
@@ -1043,6 +1054,47 @@ module pec_engine_tb;
       fail($sformatf("%0d flush lines were not used by a reset", flushes));
     end
   endtask
+
+`ifdef GATE_WATCH
+  // Unit clocks while idle
+
+  longint gate_window_start;
+  bit     gate_window_open;
+
+  // Open the window once the run has drained and the core reset has long been released.
+  function automatic void open_gate_window();
+    if (rst_n !== 1'b1 || cycle - core_release_cycle < longint'(GATE_SETTLE_CYCLES)) begin
+      return;
+    end
+    gate_activity::pulses     = 0;
+    gate_activity::first_gate = "";
+    gate_activity::quiet      = 1'b1;
+    gate_window_start         = cycle;
+    gate_window_open          = 1'b1;
+  endfunction
+
+  function automatic void close_gate_window();
+    if (!gate_window_open) begin
+      return;
+    end
+    gate_activity::quiet = 1'b0;
+    gate_window_open     = 1'b0;
+    if (gate_activity::pulses > 0) begin
+      fail($sformatf("unit clock gate open while idle: %0d gated clock pulses in the %0d cycles from cycle %0d, the first from %s",
+                     gate_activity::pulses, cycle - gate_window_start, gate_window_start, gate_activity::first_gate));
+    end else begin
+      $display("bench: every unit clock gate stayed closed for %0d idle cycles", cycle - gate_window_start);
+    end
+  endfunction
+
+  // Every gate opens during a core reset by design, so a reset ends the window unjudged.
+  always @(rst_n) begin
+    if (rst_n !== 1'b1 && gate_window_open) begin
+      gate_activity::quiet = 1'b0;
+      gate_window_open     = 1'b0;
+    end
+  end
+`endif
 
   // Register port reset swept over one crossing
 

@@ -13,6 +13,8 @@ runs=(
   "+test=counts"
   "+test=edges"
   "+test=clustered"
+  "+test=straddled"
+  "+test=class_edge"
   "+test=stalls +stalls=1 +seed=3"
   "+test=reset_core"
   "+test=reset_reg"
@@ -23,11 +25,11 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-# build once
+# Build once. GATE_WATCH has the clock-gate model count unit clock pulses while the engine is idle.
 mkdir -p "$build/logs"
 echo "building the testbench in build/bench/obj"
 if ! verilator --binary --timing -j 2 --timescale 1ns/1ps --x-initial unique --x-assign unique \
-    -Wno-fatal -Wno-ZERODLY --top-module pec_engine_tb --Mdir "$build/obj" -o pec_engine_tb \
+    -Wno-fatal -Wno-ZERODLY -DGATE_WATCH --top-module pec_engine_tb --Mdir "$build/obj" -o pec_engine_tb \
     -f tb/bench.f > "$build/build.log" 2>&1; then
   grep -m 5 '%Error' "$build/build.log"
   echo "the testbench did not build, see build/bench/build.log"
