@@ -8,6 +8,7 @@ import pytest
 
 import gen_cases
 import pec_model as pm
+import raster_cycles
 
 
 def params(cols=1, rows=1, back=(2048,), mid=(1024,), back_weight=4096, mid_weight=2048,
@@ -621,3 +622,16 @@ def test_generated_cases_are_current(tmp_path):
                 fresh = handle.read()
             with open(os.path.join(folder, name, file_name)) as handle:
                 assert handle.read() == fresh, f"tests/cases/{name}/{file_name} is out of date"
+
+
+# Figures of the testbench on the RTL of 6d99f9c, before the carry store, which the baseline models.
+@pytest.mark.parametrize("pattern, measured", [("straddled", 31512), ("uniform", 26498)])
+def test_throughput_model_matches_the_testbench(pattern, measured):
+    cycles, _ = raster_cycles.steady_cycles(raster_cycles.pattern_tiles(pattern))
+    print(f"{pattern}: model {cycles}, testbench {measured}")
+    assert abs(cycles - measured) <= measured // 100
+
+
+def test_carry_keeps_straddled_tiles_at_the_floor():
+    cycles, _ = raster_cycles.steady_cycles(raster_cycles.pattern_tiles("straddled"), carry=True)
+    assert cycles <= 3 * 69 * 128 + 8
