@@ -70,9 +70,10 @@ First review
        takes about 31,500 cycles.
      - high
      - The row filter only reads the row buffer (cleared flags), and hits to
-       one word merge. The 27,000-cycle bound is stated for at most 76 shots a
-       row. Denser tiles stall and stay exact. Not removed: four rows of row
-       buffer limit how far the rasterizer can run ahead.
+       one word merge. The 27,000-cycle bound is stated for a class of tiles
+       (at most 64 shots in any row since row 17). Denser tiles stall and stay
+       exact. Not removed: four rows of row buffer limit how far the
+       rasterizer can run ahead.
      - ``workload`` (``bench_tile_cycles``), ``clustered``
        (``clustered_cycles``)
    * - 7
@@ -161,6 +162,83 @@ Second review
        each lane, so 64 shots a row take about 160 cycles a row and a tile
        about 32,700 cycles.
      - medium
-     - Not fixed. The bound of 27,000 cycles holds for the stated workload,
-       and the aligned tile's time is measured and listed as an open item.
-     - ``clustered`` (``aligned_cycles``)
+     - Fixed by the carry store of the third review. A straddled tile takes
+       26,496 cycles.
+     - ``straddled`` (``straddled_tile_cycles``), ``clustered``
+       (``aligned_cycles``)
+
+Third review
+------------
+
+A tile of 64 shots a row, each at x = 4k + 3.5 and y = r + 0.5, took 31,512
+cycles in the testbench, because each shot took two beats in both row-buffer
+macros. The row buffer gained a carry store, and the specification's class of
+tiles for the 27,000-cycle bound was restated. The changed specification was
+reviewed from the requirements and the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 17
+     - The class "at most 64 M + 250 shots in every run of M rows" admits
+       tiles that miss 27,000 cycles: 314 shots in rows 10 and 15, none in
+       rows 11 to 14 and 59 elsewhere take at least 27,228 cycles, and 314 in
+       every fifth row at least 30,006. The rasterizer may start a row only
+       two row periods ahead of the row filter, and a background near 64 a
+       row leaves the updater no time to catch up.
+     - high
+     - The class is restated as no more than 64 shots in any row, whatever
+       the alignment. The cycle model gives 28,164 and 37,645 cycles for the
+       two cases, and 26,496 at the edge of the new class.
+     - ``class_edge`` (``class_edge_tile_cycles``), ``straddled``, the
+       throughput model's class cases
+   * - 18
+     - A carry entry is reused by row g + 3 once row g - 1 is read. If the
+       row filter cleared the entry two cycles after the read of word 31, a
+       shot of row g + 2 admitted in between would have its part in row g + 3
+       cleared, or added to row g - 1.
+     - medium
+     - The entry is read and cleared in the cycle that the read is issued,
+       with the cleared flag, and its value follows the word down the read
+       pipeline. The rasterizer sees the count of read rows a cycle later.
+       An assertion in the row buffer forbids a carry update and a read of
+       the same entry in one cycle.
+     - Rasterizer unit testbench (random and rate scenarios, paced row
+       filter), ``straddled``, ``class_edge``
+   * - 19
+     - The floorplan figures leave out the carry store: 124 16-bit entries in
+       flops add about 1,200 to 1,400 um2, so utilization after placement
+       rises above the 50% at which the outline was frozen.
+     - medium
+     - Not fixed. The outline stays at 196.0 x 244.9 um, so the new freeze
+       measures 52.2% after placement and 52.9% routed (limit 54%). The
+       narrow revision's share is measured on its own layout. The miss is
+       listed as open.
+     - Floorplan check in CI (listed as open), layout figures in ``runs/``
+   * - 20
+     - A word-edge shot at x = 99.5 in a 100-column tile would carry into
+       word 25, which the row filter never reads, and a later full-width tile
+       on the same slots would read the stale part at column 100. The same
+       holds for x = 127.5 and for row 64 of a 64-row tile.
+     - low
+     - The specification states that a part at or beyond column C or row R
+       is dropped before both the word update and the carry.
+     - Rasterizer unit testbench ``edges`` (a 100 x 4 tile followed by a
+       full-width tile), ``edges``
+   * - 21
+     - The dense example (4,096 shots in rows 0 to 31, about 31,600 cycles,
+       limited by the record fetch) holds only for shots at random
+       positions. At the worst alignment the updater and the exposure window
+       need at least 36,864 cycles.
+     - low
+     - The specification gives the alignment of each figure and the unit
+       that limits it (about 37,000 cycles in the cycle model at the worst
+       alignment).
+     - ``clustered`` (``clustered_cycles``), the throughput model's class
+       cases

@@ -169,13 +169,13 @@ cycles, shared as follows.
 =========================== ======
 stage                       cycles
 =========================== ======
-row-buffer read             2
+row-buffer read and carry   3
 row window                  5
 row multiply and sum        4
 column multiply and sum     5
 term sum                    2
 window write                2
-spare                       2
+spare                       1
 =========================== ======
 
 A pass therefore takes (R + H) * P + 22 cycles: 8,854 for 128 x 64 at 11
@@ -183,11 +183,39 @@ taps and 8,726 at 9 taps. Passes and tiles follow back to back, so a stream of
 full tiles takes 3 * (R + H) * P = 26,496 cycles a tile in the steady state,
 against the limit of 27,000.
 
-The rasterizer keeps up for tiles that average at most 76 shots a row over
-any run of rows. A denser run of rows stalls the row filter at the start of a
-row until the rasterizer has finished it. The results stay exact, and the
-tile time is then the sum over rows of the larger of P and the rasterizer's
-time for that row. The clustered runs of the testbench print their tile time.
+The rasterizer takes one cycle for each shot that is not excluded, because a
+shot updates one word in each row it covers. A shot waits while the row
+filter reads the macro that it needs, and the row filter reads one word in
+every four cycles of its row, so the rasterizer has at least 96 cycles of
+every row period of a full-width tile. The units behind it have their own
+rates, in shots of one row a row period of 128 cycles:
+
+=============================================================== ==========
+unit and rate                                                   shots
+=============================================================== ==========
+updater, one cycle a shot, two for a shot whose four samples     64 to 128
+lie in two exposure words
+shot store, three macro accesses a shot                          85
+rasterizer, with the row filter's reads                          96
+record fetch, four records in five cycles                        102
+=============================================================== ==========
+
+A full-width tile therefore meets the 27,000-cycle bound in the steady state
+whenever no row holds more than 64 shots, whatever the shots' positions,
+sizes and alignment. A shot belongs to the row of its y[9:4]. The edge of
+this class is 64 shots in every row, each centred on an exposure-word edge
+and on a row edge (x = 4k + 3.5 and y = r + 0.5), which keeps the updater
+busy in every cycle. Denser rows are outside the class. The queues between
+the units absorb some of them, so many such tiles still meet the bound, but
+one row of more than 224 shots always stalls the row filter (192 when the
+shots cross a row edge), because the rasterizer may start a row only two row
+periods ahead of it. A stalled row
+filter waits at the start of a row until the rasterizer has finished it. The
+results stay exact, and the tile takes longer: 4,096 shots at random positions
+in rows 0 to 31 take about 31,600 cycles a tile, limited by the record fetch.
+At the worst alignment the same rows take about 37,000 cycles in the cycle
+model of the rasterizer and row buffer, limited by the updater and the
+exposure window. These rates hold at 11 taps.
 
 The updater starts the shots of row r once exposure row r + 1 is written
 (row R - 1 once it is written), so the last rows of a pass are updated during
@@ -219,7 +247,8 @@ shot store     shot_store        4 x fakeram7_2048x39 (bank b uses macros
                                  2b and 2b + 1, record s in macro s[0] at
                                  address s[11:1])
 rasterizer     rasterizer        none
-row buffer     row_buffer        2 x fakeregfile_64x64
+row buffer     row_buffer        2 x fakeregfile_64x64, carry store in
+                                 flops
 row filter     row_filter        none
 column filter  column_filter     H x fakeregfile_128x64 (line buffers)
 exposure       exposure_window   2 x fakeregfile_128x64
@@ -248,6 +277,18 @@ the counters below, so that no unit needs to know how far another has got.
   sets every flag, the row filter sets a flag once it has read the word, and a
   rasterizer write clears it. A cleared word reads as zero to both readers, so
   the power-up contents of the macros are never used.
+- A shot that covers columns c and c + 1 with c mod 4 = 3 crosses a word
+  edge. Its part in column c + 1 goes into a carry entry for that word and
+  row instead of a second word update, so every shot takes one word update in
+  each row it covers. The carry store holds one 16-bit entry for each word
+  except word 0 of each of the four rows in the row buffer (124 entries in
+  flops), at the word's own address. A part in a column at or beyond C, or in
+  a row at or beyond R, is dropped before both the word update and the carry.
+  The row filter reads and clears the entry in the cycle that it issues the
+  word's read, as it sets the word's cleared flag, and the entry's value
+  follows the word down the read pipeline and is added into sample 0 of the
+  word. Reset clears every entry. Each addition saturates, so a sample is
+  still the sat16 sum of its shots' contributions, whatever their order.
 - Exposure rows are numbered globally in the same way. The exposure window
   holds global row g in macro g[0] at word address {g[2:1], c[6:2]}. The row
   filter starts the row whose exposure row is g only while g is less than the
@@ -266,7 +307,8 @@ the counters below, so that no unit needs to know how far another has got.
 
 Every macro output is registered before any arithmetic, except in the
 rasterizer's read-add-write loop, which stays one cycle so that consecutive
-shots on the same word are forwarded.
+shots on the same word are forwarded. The carry is added to the row filter's
+word in a stage of its own after the output register.
 
 Clocks and test
 ---------------
@@ -331,6 +373,35 @@ straps of its own at a 1.08 um pitch over its M4 supply pins, because a
 register file is only 8.36 um wide. The cut pitch between M6 and M7 is
 0.078 um and between M8 and M9 0.114 um, to keep the via arrays within the
 deck's spacing.
+
+Narrow revision
+---------------
+
+The narrow revision (``pec_engine_narrow``) gives the east 3% of the width to
+the shot formatter and keeps the base's netlist, height and timing targets.
+Its die is 190.08 um wide: 196.0 um less 3% is 190.12 um, rounded down to a
+multiple of 0.432 um, the least common multiple of the 0.054 um site and the
+0.048 um M5 pin pitch. The strip is therefore 5.92 um. With the 1.08 um core
+margin the core is 187.92 x 242.73 um (45,614 um2), and the base's cells,
+taps and macros fill 51.4% of it, against a limit of 56%.
+
+The revision is an ECO on the base's routed layout, and only buffers and cell
+sizes may differ from the base's netlist:
+
+- The east pins move west by exactly the strip and keep their order, height
+  and layer. Every other pin keeps its place and layer. No north or south pin
+  may lie in the strip, since moving one would change the chip's floorplan.
+- Rows end at the new core edge (x = 189.0 um) with an endcap. Cells that
+  reach past x = 188.892 um, where the endcaps begin, are legalized inside it
+  with every other cell locked.
+- The grid is the base's, built again on the narrow core, so that straps that
+  would cross the new core edge are left out. Away from the edge every strap
+  and via must come out as in the base, or the ECO stops.
+- Nets of moved cells and pins, and nets with wire beyond the new core edge,
+  are routed again. Timing is repaired only by sizing and buffering.
+
+``flow/narrow_settings.tcl`` holds the width, and the tools guide gives the
+make targets.
 
 Clock tree
 ----------
