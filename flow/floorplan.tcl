@@ -19,15 +19,25 @@ source [file join $PLATFORM_DIR openRoad make_tracks.tcl]
 
 source [file join $flow_dir macros.tcl]
 
-# keep the east strip for the output unit
+# Keep the east strip for the output unit. It starts where the narrow revision's rows end, at its
+# core edge less an endcap, so that the narrow revision only moves the strip's own cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set strip_left [expr {round($DIE_WIDTH * (1.0 - $EAST_STRIP_SHARE) * $dbu)}]
+set narrow_width [expr {floor($DIE_WIDTH * (1.0 - $EAST_STRIP_SHARE) / $EAST_STRIP_GRID) * $EAST_STRIP_GRID}]
+set endcap_width [[[ord::get_db] findMaster $TAP_CELL_NAME] getWidth]
+set strip_left [expr {round(($narrow_width - $CORE_MARGIN) * $dbu) - $endcap_width}]
 set core [$block getCoreArea]
 set region [odb::dbRegion_create $block east_strip]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region $strip_left [$core yMin] [$core xMax] [$core yMax]
 set group [odb::dbGroup_create $region east_strip]
+
+source [file join $flow_dir pins.tcl]
+
+source [file join $flow_dir scan.tcl]
+swap_scan_flops
+
+# fence the output unit once its flops are the scan twins
 set members 0
 foreach inst [$block getInsts] {
   foreach unit $EAST_STRIP_MEMBERS {
@@ -37,12 +47,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "floorplan: $members instances fenced into the east strip"
-
-source [file join $flow_dir pins.tcl]
-
-source [file join $flow_dir scan.tcl]
-swap_scan_flops
+puts "floorplan: $members instances fenced into the east strip from x = [expr {double($strip_left) / $dbu}] um"
 
 save_stage 1_floorplan
 write_figures 1_floorplan [design_figures]

@@ -40,6 +40,7 @@ set DIE_HEIGHT [expr {$DIE_WIDTH * $DIE_ASPECT}]
 set CORE_MARGIN 1.08
 set CORE_UTILIZATION_MAX 0.50
 set EAST_STRIP_SHARE 0.03
+set EAST_STRIP_GRID 0.432
 set EAST_STRIP_MEMBERS {u_dose_output}
 
 # shot store, four macros against the west edge

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import os
 import re
 import subprocess
@@ -365,7 +366,9 @@ def check_macros(report, design, cells, settings, core):
                      "farthest %.1f um from (%.1f, %.1f), limit %.1f" % (farthest, tree[0], tree[1], reach))
 
     # east strip: no macro, and only output logic
-    strip = design["die"][2] * (1.0 - number(settings, "EAST_STRIP_SHARE"))
+    grid = number(settings, "EAST_STRIP_GRID")
+    narrow_width = math.floor(design["die"][2] * (1.0 - number(settings, "EAST_STRIP_SHARE")) / grid + 1e-9) * grid
+    strip = narrow_width - number(settings, "CORE_MARGIN") - cells[settings["TAP_CELL_NAME"]]["size"][0]
     in_strip = [name for name in macros if box(design, cells, name)[2] > strip + 1e-6]
     report.check("no macro in the east strip", not in_strip, ", ".join(in_strip) or "x > %.2f um free" % strip)
     members = re.compile(r"^(%s)[./]" % "|".join(re.escape(unit) for unit in tcl_list(settings["EAST_STRIP_MEMBERS"])))
