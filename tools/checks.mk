@@ -14,6 +14,7 @@ CHECK_DEF = $(LAYOUT_DIR)/$(CHECK_STAGE)/$(TOP).def
 CHECK_SPEF = $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE)/$(TOP).spef)
 SCAN_NETLIST = $(LAYOUT_DIR)/$(SCAN_STAGE)/$(TOP).v
 SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/3_place/scan_chains.tsv
+OUTLINE_ARGS ?=
 
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow fast
@@ -74,7 +75,7 @@ check-clock-bad: check-layout-stage
 
 # outline, pin layers and signal routing layers
 check-outline: check-layout-stage
-	python3 scripts/check_outline.py $(CHECK_DEF) $(if $(filter $(CHECK_STAGE),$(ROUTED_STAGES)),,--placed)
+	python3 scripts/check_outline.py $(CHECK_DEF) $(if $(filter $(CHECK_STAGE),$(ROUTED_STAGES)),,--placed) $(OUTLINE_ARGS)
 
 check-outline-bad:
 	@echo "checks: the outline check must reject $(OUTLINE_BAD)/$(TOP).def"
