@@ -138,6 +138,7 @@ def main():
     parser.add_argument("--aspect", type=float, nargs=2, default=(1.20, 1.30), metavar=("LOW", "HIGH"),
                         help="range of height over width")
     parser.add_argument("--max-utilization", type=float, default=54.0, help="percent of the core")
+    parser.add_argument("--width", type=float, help="die width in um, held to 1 nm")
     parser.add_argument("--placed", action="store_true", help="the layout is not routed yet")
     args = parser.parse_args()
 
@@ -203,6 +204,8 @@ def main():
           f" (settings {settings.get('DIE_ASPECT', '?')}, range {low} to {high})")
     if not low <= aspect <= high:
         fail(f"height over width {aspect:.4f} is outside {low} to {high}")
+    if args.width is not None and abs(die_width - args.width) > 0.0005:
+        fail(f"die width {die_width:.3f} um is not {args.width:.3f} um")
 
     # utilization of the core by cells, taps and macros
     tap_cell = settings.get("TAP_CELL_NAME", "TAPCELL_ASAP7_75t_L")
