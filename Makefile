@@ -11,7 +11,7 @@ BUILD := build
 THREADS := 6
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-model ci-bench ci-place ci-placed ci-equivalence ci-early ci-floorplan ci-checks
+CI_STEPS := ci-model ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
@@ -36,7 +36,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff clean
+.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base clean
 
 synth: $(SYNTH_SUMMARY)
 
@@ -84,10 +84,20 @@ ci-model:
 	@echo "ci: reference model and generated cases"
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
 
-# The project's own checks cover the targets that the sign-off command does not measure.
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) checks
+# Both revisions are laid out first, the narrow one as an ECO on the base, then signed off side by side.
+# The project's own checks cover the targets that the sign-off command does not measure, and the
+# hand-off views are written last, from the signed-off layouts.
+signoff:
+	$(MAKE) gds
+	$(MAKE) narrow
+	status=0; \
+	$(MAKE) -k -j 2 signoff-base narrow-signoff || status=1; \
+	$(MAKE) -k checks narrow-equivalence || status=1; \
+	$(MAKE) views || status=1; \
+	exit $$status
+
+signoff-base: gds
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full -j $(THREADS)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth sim layout bench ci signoff checks) $(EQ_ROOT)
+	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow views views_scratch bench ci signoff signoff_full checks) $(EQ_ROOT)
