@@ -71,8 +71,18 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 0
      - 0
      - 47,846 cells, 49.8%
+   * - narrow revision, 190.08 um
+     - base of ``cac6363``
+     - sign-off (FAIL: rtl, record)
+     - +22.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 47,846 cells, 51.4%
 
 Records: ``synth_first.rst`` (threshold-voltage mix and worst paths),
 ``signoff_first.rst`` (the first full sign-off, failures by class),
-``rtl_freeze.rst`` (taps and outline) and ``signoff_frozen.rst`` (sign-off of
-the frozen outline).
+``rtl_freeze.rst`` (taps and outline), ``signoff_frozen.rst`` (sign-off of
+the frozen outline) and ``narrow_eco.rst`` (the narrow revision as an ECO on
+the base layout).
