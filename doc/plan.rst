@@ -338,12 +338,14 @@ Floorplan
 
 The outline is sized from the placed, scan-inserted and repaired design with
 its taps at 50% utilization, with a height of 1.25 times the width. At 11 taps
-that design holds about 6,800 um2 of standard cells, 233 um2 of taps and
-15,982 um2 of macros (four 20.33 x 166.6 um, seven 8.36 x 33.6 um and two
-8.36 x 28.0 um), so the core needs about 46,000 um2. The outline is 196.0 um
-wide and 244.9 um high, which gives 49.0% after placement. The clock tree,
-hold and timing repair may add at most 8 points, so that the routed base stays
-at or below 54%. It measured 49.8%.
+and before the carry store that design held about 6,800 um2 of standard
+cells, 233 um2 of taps and 15,982 um2 of macros (four 20.33 x 166.6 um, seven
+8.36 x 33.6 um and two 8.36 x 28.0 um), so the core needed about 46,000 um2.
+The outline is 196.0 um wide and 244.9 um high, which gave 49.0% after
+placement. It stayed when the carry store was added, and the design now holds
+about 8,400 um2 of standard cells after placement, 52.3% of the core. The
+clock tree, hold and timing repair may add at most 8 points, so that the routed
+base stays at or below 54%. It measured 52.9%.
 
 The macros follow the data flow (``flow/settings.tcl`` holds every origin and
 channel, and the scripts find the macros by master and unit):
@@ -359,8 +361,11 @@ channel, and the scripts find the macros by master and unit):
   between them, every pin within about 52 um of the trees.
 - The two exposure-window macros face each other in the north-east near the
   updater.
-- The east 3% strip of the width holds no macro, and only the dose output is
-  fenced into it, so that the narrow revision only moves the east pins.
+- The east strip holds no macro, and only the dose output is fenced into it,
+  so that the narrow revision only moves the east pins and the output unit.
+  The fence starts where the narrow revision's rows end (x = 188.892 um, the
+  narrow core edge less an endcap) and is filled once the scan swap has
+  rebuilt the output unit's flops.
 
 Pins sit by interface: the shot input on the lower west edge (y = 2 to 34 um),
 the dose output on the east edge, the register port and scan on the north edge,
@@ -383,7 +388,7 @@ Its die is 190.08 um wide: 196.0 um less 3% is 190.12 um, rounded down to a
 multiple of 0.432 um, the least common multiple of the 0.054 um site and the
 0.048 um M5 pin pitch. The strip is therefore 5.92 um. With the 1.08 um core
 margin the core is 187.92 x 242.73 um (45,614 um2), and the base's cells,
-taps and macros fill 51.4% of it, against a limit of 56%.
+taps and macros fill 54.6% of it, against a limit of 56%.
 
 The revision is an ECO on the base's routed layout, and only buffers and cell
 sizes may differ from the base's netlist:
@@ -393,7 +398,7 @@ sizes may differ from the base's netlist:
   may lie in the strip, since moving one would change the chip's floorplan.
 - Rows end at the new core edge (x = 189.0 um) with an endcap. Cells that
   reach past x = 188.892 um, where the endcaps begin, are legalized inside it
-  with every other cell locked.
+  with every other cell locked. These are the output unit's fenced flops.
 - The grid is the base's, built again on the narrow core, so that straps that
   would cross the new core edge are left out. Away from the edge every strap
   and via must come out as in the base, or the ECO stops.
