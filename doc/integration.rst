@@ -9,30 +9,29 @@ revisions with the same netlist, pins and timing intent:
 ================== ===================== =====================================
 revision           outline (w x h)       status
 ================== ===================== =====================================
-pec_engine         196.0 x 244.9 um      signed off, layout of commit
-                                         ``cac6363``
-pec_engine_narrow  about 190.1 x 244.9   the base with the east strip of 3%
-                   um                    of the width removed; not yet signed
-                                         off, so its outline is confirmed by
-                                         its own layout
+pec_engine         196.0 x 244.89 um     signed off, release 1.0
+pec_engine_narrow  190.08 x 244.89 um    signed off, release 1.0, the base
+                                         with the east strip of 5.92 um
+                                         removed by an ECO
 ================== ===================== =====================================
 
 Both revisions keep the module, LEF macro and Liberty cell name
 ``pec_engine``. A chip that uses both must rename one of them in every view.
 
-Unless a figure names another run, the base figures below come from the full
-sign-off of commit ``cac6363`` (run record "Sign-off of the frozen outline")
-and from the project's own clock check on the same layout. The narrow
-revision has not been measured yet, and its rows are marked as gaps.
+Unless a figure names another run, the figures below come from ``make
+signoff`` on a clean checkout of commit ``12d7815`` (run record "Release
+1.0"), which lays out both revisions, signs both off and runs the project's
+own checks on both.
 
 Outline and pins
 ----------------
 
 The block is a rectangle whose height is 1.25 times the base width. The width
 is set in ``flow/settings.tcl`` (``DIE_WIDTH``), and the layout scripts derive
-every other size from it. The narrow revision moves only the east pins, which
-stay at the same heights on the new east edge. Pins sit on the edge of their
-interface:
+every other size from it. The narrow revision's width is set in
+``flow/narrow_settings.tcl``. It moves only the east pins, by exactly 5.92 um,
+and they keep their order, heights and layer on the new east edge. Pins sit on
+the edge of their interface:
 
 ============== ======== ====== ================================== =====
 interface      edge     layer  span on the edge (base)            pins
@@ -53,8 +52,8 @@ regenerate it with ``make views``, or for one DEF with
 ``python3 scripts/pin_table.py DEF -o pins.csv``.
 
 Signals use M1 to M7. M8 and M9 carry the power grid, and the block's supply
-pins (``VDD``, ``VSS``) are its 18 M9 straps each, 1.6 um wide at a 10.8 um
-pitch. The abstract blocks every layer from M1 to M9 over the whole die, so
+pins (``VDD``, ``VSS``) are its M9 straps, 1.6 um wide at a 10.8 um pitch,
+18 of each in the base and 17 ``VDD`` and 18 ``VSS`` in the narrow revision. The abstract blocks every layer from M1 to M9 over the whole die, so
 the top level must not route across the block. It reaches the supplies on the
 M9 pin shapes.
 
@@ -69,21 +68,18 @@ and an acknowledge, each through a two-flop synchronizer. Every input is
 assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output to drive 10 fF.
 
 ============================== ============== ============== ===============
-figure (base, func mode)       clk, SS        clk, FF        reg_clk, SS / FF
+figure (func mode)             clk, SS        clk, FF        reg_clk, SS / FF
 ============================== ============== ============== ===============
-insertion delay, own check     223.3 to       145.0 to       71.7 to 73.5 /
-                               254.1 ps       164.5 ps       46.1 to 47.8 ps
-skew, own check                30.9 ps        19.5 ps        1.8 / 1.7 ps
-mean arrival, sign-off         239.4 ps       154.4 ps       73.9 / 47.7 ps
-range with early and late      208.5 to       not reported   66.7 to 78.9 ps
-derate, final stage            272.2 ps                      (SS only)
-narrow revision                not measured   not measured   not measured
+insertion delay, own check     219.2 to       142.0 to       63.2 to 64.8 /
+                               250.6 ps       160.6 ps       40.2 to 41.7 ps
+skew, own check                31.4 ps        18.6 ps        1.5 / 1.5 ps
+mean arrival, sign-off         235.3 ps       152.2 ps       64.6 / 41.3 ps
 ============================== ============== ============== ===============
 
-The clock check reaches 7,859 sinks of ``clk`` (22 of them macro clock pins)
-and 63 of ``reg_clk``. The final-stage figures come from the layout flow's own
-report of the same layout (``clock_latency.rpt``), whose early and late derates
-widen the range.
+Both revisions give the same figures, because the narrow ECO moved no clock
+cell. The clock check reaches 9,989 sinks of ``clk`` (22 of them macro clock
+pins) and 63 of ``reg_clk``. The insertion delay of a sink with the late
+derate reaches 267.7 ps at SS.
 
 The stream ports are budgeted against the mean clock arrival at the block's
 registers, at every corner. An input delay of 450 ps (west) means that the
@@ -91,7 +87,7 @@ word reaches the pin at most 450 ps after the clock edge has reached the
 block's registers on average. An output delay of 400 ps (east) means that the
 formatter needs the word 400 ps before the next such edge. Measured from the
 edge at the ``clk`` pin, the west input may therefore arrive 450 ps plus the
-mean arrival after the edge (689 ps at SS), and your top-level budget must
+mean arrival after the edge (685 ps at SS), and your top-level budget must
 include that arrival. The register port has 5.0 ns each way against
 ``reg_clk`` in the same way.
 
@@ -116,18 +112,19 @@ fakeregfile_128x64   7      2.0 mW
 fakeregfile_64x64    2      1.5 mW
 ==================== ====== =========
 
-The macros thus add 29.0 mW. The sign-off power figure of the whole base block
-is 109.8 mW.
+The macros thus add 29.0 mW. The sign-off power figure of the whole block is
+113.9 mW in both revisions.
 
 The block is held to 2% static drop on each rail, measured from its own M9 pin
-shapes, all 18 of each rail held ideal. The base measured 1.34% on ``VDD`` and
-1.40% (9.8 mV) on ``VSS``. At the chip the top level's drop to those shapes
-comes on top of the block's, so the two levels must share the chip's budget.
-Size the top-level grid so that its own drop at the block's M9 pins stays
-within the chip's budget less 1.40%. Where the chip holds the whole path to
-2%, that leaves 0.6% (4.2 mV) to the top level. Feed every strap, because the
-block's figure assumes that all 18 are supplied. The narrow revision's drop
-has not been measured.
+shapes, each held ideal. The base measured 1.12% on ``VDD`` and 1.22%
+(8.5 mV) on ``VSS``, and the narrow revision the same, with 17 ``VDD``
+straps instead of 18 because the east-most one would cross its core edge. At
+the chip the top level's drop to those shapes comes on top of the block's, so
+the two levels must share the chip's budget. Size the top-level grid so that
+its own drop at the block's M9 pins stays within the chip's budget less
+1.22%. Where the chip holds the whole path to 2%, that leaves 0.78% (5.4 mV)
+to the top level. Feed every strap, because the block's figure assumes that
+all of them are supplied.
 
 Views
 -----
