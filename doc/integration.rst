@@ -185,8 +185,8 @@ netlist, SPEF and shift SDC. Note these points when you use the models:
 LEF, both models, the netlist, the mode's SDC and the SPEF. It fails on a read
 error, a constraint gap or a pin that the netlist, the abstract and the models
 do not agree on. It then compares each model's port arcs with flat timing of
-the routed block at the same corner. On the base, every port group agreed
-within 3.1 ps (``compare.txt``, from the views of commit ``cac6363``'s layout).
+the routed block at the same corner. Every port group agreed within 2.8 ps on
+the base and within 1.7 ps on the narrow revision (``compare.txt``).
 
 SRAM timing
 -----------

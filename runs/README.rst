@@ -98,11 +98,20 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 0
      - 0
      - 56,297 cells, 54.6%
+   * - release 1.0, both revisions from a clean checkout
+     - ``12d7815``
+     - sign-off (PASS, both)
+     - +42.6
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 56,297 cells, 52.9% and 54.6%
 
 Records: ``synth_first.rst`` (threshold-voltage mix and worst paths),
 ``signoff_first.rst`` (the first full sign-off, failures by class),
 ``rtl_freeze.rst`` (taps and outline), ``signoff_frozen.rst`` (sign-off of
 the frozen outline), ``narrow_eco.rst`` (the narrow revision as an ECO on
 the base layout), ``throughput_model.rst`` (the attempts on straddled tiles
-and the carry store) and ``rtl_refreeze.rst`` (the RTL frozen again with the
-carry store, and its sign-off).
+and the carry store), ``rtl_refreeze.rst`` (the RTL frozen again with the
+carry store, and its sign-off) and ``release.rst`` (release 1.0).

@@ -79,4 +79,5 @@ Not run
 -------
 
 The project's own checks and the hand-off views were run afterwards on the
-same layout, and are recorded with the release run.
+same layout. They are recorded with release 1.0, whose clean checkout gave the
+same layout and figures.

@@ -12,67 +12,87 @@ SystemVerilog and laid out with a small Tcl flow driven by make.
 
 ## Targets and results
 
-All figures come from the full sign-off run of commit `cac6363`
-([runs/signoff_frozen.rst](runs/signoff_frozen.rst)), which ended in
-SIGNOFF PASS, and from the project's own checks on the same layout.
+Release 1.0. All figures come from `make signoff` on a clean checkout of
+commit `12d7815` ([runs/release.rst](runs/release.rst)), which laid out both
+revisions, gave SIGNOFF PASS for both, and ran the project's own checks on
+both. The narrow revision (`pec_engine_narrow`) is the base with the east
+strip of 3% removed by an ECO on the base's routed layout.
 
-| target | required | measured |
-| --- | --- | --- |
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +22.1 ps (worst mode and corner) |
-| hold at FF, 8 ps uncertainty | no negative slack | +7.1 ps |
-| register clock, scan shift | 100 MHz | met in both modes |
-| shot input / dose output port budgets | 450 ps / 400 ps | met, referred to the mean clock arrival |
-| insertion delay to every flop and macro clock pin, SS | at most 350 ps | 254 ps (own check), skew 31 ps |
-| SLVT share of cells | at most 35% | 13.4% |
-| utilization at RTL freeze / routed | 50% / at most 54% | 49.0% / 49.8% |
-| outline | height 1.25 x width | 196.0 x 244.9 um |
-| layers | signals M1 to M7, power M8 and M9 | met |
-| static IR drop per rail | at most 2% | 1.40% (9.8 mV) |
-| tile time, full 128 x 64 tile of 4,096 shots, three passes | at most 27,000 cycles | 26,499 cycles |
-| placed instances | about 50,000 | 47,846 |
-| DRC, LVS, routing | clean | clean (DRC on 100 of 500 windows) |
-| coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 99.8%, 30 of 30, 19 of 20 |
+| target | required | base | narrow |
+| --- | --- | --- | --- |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +42.6 ps (worst mode and corner) | +42.6 ps |
+| hold at FF, 8 ps uncertainty | no negative slack | +9.5 ps | +9.5 ps |
+| register clock, scan shift | 100 MHz | met in both modes | met in both modes |
+| shot input / dose output port budgets | 450 ps / 400 ps | met, referred to the mean clock arrival | met |
+| insertion delay to every flop and macro clock pin, SS | at most 350 ps | 250.6 ps (own check), skew 31.4 ps | 250.6 ps, skew 31.4 ps |
+| SLVT share of cells | at most 35% | 13.8% | 13.8% |
+| utilization at RTL freeze | 50% | 52.3% (open) | |
+| utilization routed | base at most 54%, narrow at most 56% | 52.9% | 54.6% |
+| outline | height 1.25 x width, die area at most 48,000 um2 | 196.0 x 244.89 um, 47,998 um2 | 190.08 x 244.89 um, 46,549 um2 |
+| layers | signals M1 to M7, power M8 and M9 | met | met |
+| static IR drop per rail | at most 2% | 1.22% (8.5 mV) | 1.22% (8.5 mV) |
+| tile time, full tile of 4,096 shots (workload), three passes | at most 27,000 cycles | 26,499 cycles | same RTL |
+| tile time, every shot across a word and a row edge | at most 27,000 cycles | 26,496 cycles (`straddled`) | same RTL |
+| tile time at the edge of the class, 64 such shots in every row | at most 27,000 cycles | 26,496 cycles (`class_edge`) | same RTL |
+| netlist and pins of the narrow revision | netlist frozen but for buffering and sizing, east pins moved with the edge | | equal to the base's (equivalence and frozen netlist), 34 east pins moved by 5.92 um, 67 cells moved |
+| placed instances | about 50,000 | 56,297 | 56,297 |
+| DRC, LVS, routing | clean | clean (DRC on 100 of 500 windows) | clean |
+| coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 99.4%, 30 of 30, 20 of 20 (19 of 20 in the release bars) | same RTL and bench |
 
 Paths through the SRAM macros rest on typical-only timing views with a 10%
-derate, so those figures are estimates.
+derate, so those figures and the drop, which takes fixed macro powers, are
+estimates.
 
 
 ## Status
 
-The base design (`pec_engine`) is signed off: the full sign-off run of commit
-`cac6363` gave SIGNOFF PASS in both modes at every corner, and the project's
-own checks (SLVT share, insertion delay and clock slew, outline and layers,
-scan shift through all eight chains, four-state reset run) pass on the same
-layout. The RTL is frozen from commit `e2be401`. `signoff/pending` holds no
-row.
+Both revisions are signed off at release 1.0: the full sign-off runs of
+commit `12d7815` gave SIGNOFF PASS for `pec_engine` and `pec_engine_narrow`
+in both modes at every corner, and the project's own checks (SLVT share,
+insertion delay and clock slew, outline and layers, scan shift through all
+eight chains, four-state reset run, and for the narrow revision the pin moves
+and the equivalence with the base) pass on both layouts. The hand-off views
+of both revisions are built and read back. The RTL is frozen from commit
+`88ed56d`, which added the row buffer's carry store
+([runs/rtl_refreeze.rst](runs/rtl_refreeze.rst)).
 
-Open:
+Open, as listed in [signoff/pending](signoff/pending):
 
-- The narrow revision (`pec_engine_narrow`, the east strip of 3% removed) is
-  not built. It has no configuration, script or sign-off yet.
-- A tile of word-aligned shots (one sample wide at x = 4k + 3.5, 64 a row)
-  takes 31,023 cycles, and a tile with all shots in rows 0 to 31 takes 32,479.
-  The 27,000-cycle bound holds for the stated workload only
-  ([doc/design_review.rst](doc/design_review.rst), rows 6 and 16).
-- The hand-off views beyond GDS, DEF, netlist, SPEF and SDC (LEF and Liberty of
-  the block) are not built yet.
-- One mutant survives: the column filter's clock gate held open, which changes
-  only clock activity.
+- Utilization after placement is 52.3% at the new RTL freeze, against the 50%
+  at which the outline was frozen. The die-area goal holds the outline at
+  196.0 x 244.9 um, and the carry store adds about 1,400 um2 of cells. The
+  floorplan check in CI reports it as open.
+- A tile with all 4,096 shots in rows 0 to 31 takes 31,569 cycles in the
+  steady state, over the 27,000-cycle bound. Such a tile lies outside the
+  specification's class (no more than 64 shots in any row), and the record
+  fetch limits it ([design review](doc/design_review.rst), rows 6 and 17).
+
+Weaknesses that are not misses:
+
+- The column filter's clock gate held open changes only clock activity. The
+  extra sign-off bench, which watches the unit clocks through the project's
+  clock-gate model, catches it. The design's own bench cannot, so a count
+  that takes that bench alone shows 19 of 20 control mutants.
 - The equivalence of the final netlist with the RTL rests on random cycles for
-  1,437 of 25,289 compare points.
+  1,452 of 31,679 compare points.
+- The placed design holds 56,297 instances, 13% more than the planned 50,000,
+  most of the difference being the carry store's 1,984 flops and their
+  selects.
 
 
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, early sign-off on the placed design, and the target checks |
-| `make bench` | the ten testbench runs in Verilator, closing on a passed and failed count |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, early sign-off of the placed base and of the narrow revision's netlist, and the target checks |
+| `make bench` | the twelve testbench runs in Verilator, each also checking that the unit clock gates stay closed once the engine is idle, closing on a passed and failed count |
 | `make synth` | synthesis at the slow corner |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make place`, `make route`, `make gds` | the layout stages, each saved in `build/layout/<stage>/` |
-| `make checks` | the project's own target checks on the latest layout |
-| `make signoff` | everything from a clean checkout to GDS, then the full sign-off and the target checks |
+| `make narrow` | the narrow revision, as an ECO on the base's final layout, in `build/narrow/` |
+| `make checks`, `make narrow-checks` | the project's own target checks on the latest base layout and on the narrow layout |
+| `make views` | the hand-off views of both revisions in `build/views/<revision>/`, read back and compared with flat timing |
+| `make signoff` | both revisions from a clean checkout to GDS, the full sign-off of both, the target checks, the narrow equivalence with the base and the views |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
 
