@@ -92,7 +92,8 @@ max = 27000
 figure = "bench_straddled_tile_cycles"
 max = 27000
 
-# outline at RTL freeze: 196.0 x 244.9 um, 50% utilization after placement
+# outline at the RTL freeze with the row buffer's carry store: about 200.4 x 250.6 um,
+# 50% utilization after placement
 [[goal]]
 figure = "die_area_um2"
-max = 48000
+max = 50400
