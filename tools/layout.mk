@@ -105,3 +105,20 @@ layout-check: $(PLACED_DEF)
 layout-check-bad:
 	@echo "layout: the floorplan check must reject $(FLOORPLAN_BAD)"
 	! python3 scripts/check_floorplan.py $(FLOORPLAN_BAD)/pec_engine.def
+
+# The utilization band must reject the current design placed on an outline that is too small
+# (release 1.0's width) and on one that is padded. Each is laid out to placement in a folder of
+# its own with the width overridden, and must fail on utilization.
+OUTLINE_BAD_WIDTHS := 196.0 205.2
+OUTLINE_BAD_DIR := $(BUILD)/layout_outline_bad
+
+.PHONY: layout-check-outline-bad
+layout-check-outline-bad:
+	@for width in $(OUTLINE_BAD_WIDTHS); do \
+	    dir=$(OUTLINE_BAD_DIR)/$$width; \
+	    echo "layout: the floorplan check must reject a die $$width um wide on utilization"; \
+	    LAYOUT_DIE_WIDTH=$$width $(MAKE) --no-print-directory LAYOUT_DIR=$$dir $$dir/3_place/$(TOP).odb || exit 1; \
+	    LAYOUT_DIE_WIDTH=$$width python3 scripts/check_floorplan.py $$dir/3_place/$(TOP).def > $$dir/check.log || true; \
+	    grep -E '^(FAIL|PASS) (utilization|die width)' $$dir/check.log; \
+	    grep -q '^FAIL utilization' $$dir/check.log || { echo "layout: utilization passed at $$width um"; exit 1; }; \
+	done

@@ -10,8 +10,9 @@ NARROW_COMMON := $(LAYOUT_COMMON) $(NARROW_SETTINGS) tools/narrow.mk
 NARROW_TOOL := laypnr -threads $(THREADS) -no_splash -exit
 NARROW_TOOL_VERSION := $(shell laypnr -version 2>&1 | head -1)
 NARROW_PROGRESS := ^(narrow|load_stage|save_stage|figure):|ERROR|Error
-NARROW_WIDTH := $(shell awk '$$2 == "NARROW_DIE_WIDTH" { print $$3 }' $(NARROW_SETTINGS))
-NARROW_UTILIZATION_PCT := $(shell awk '$$2 == "NARROW_UTILIZATION_MAX" { print 100 * $$3 }' $(NARROW_SETTINGS))
+narrow_setting = $(shell printf 'source flow/settings.tcl\nsource $(NARROW_SETTINGS)\nputs [format %%g [expr {%s}]]\n' '$(1)' | tclsh)
+NARROW_WIDTH := $(call narrow_setting,$$NARROW_DIE_WIDTH)
+NARROW_UTILIZATION_PCT := $(call narrow_setting,100 * $$NARROW_UTILIZATION_MAX)
 
 narrow_db = $(NARROW_DIR)/$(1)/$(TOP).odb
 
