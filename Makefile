@@ -73,7 +73,7 @@ ci-early: $(PLACED_DEF)
 	@echo "ci: early sign-off of the placed design"
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(CI_DIR)/early -j $(THREADS)
 
-ci-floorplan: layout-check
+ci-floorplan: layout-check layout-check-bad layout-check-outline-bad
 
 # The stage that the target checks read is found when make starts, so they run in a make of their own.
 ci-checks: place

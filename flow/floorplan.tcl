@@ -7,13 +7,10 @@ read_verilog $::env(LAYOUT_NETLIST)
 link_design $DESIGN_NAME
 read_constraints
 
-# outline, height snapped to whole rows
-set die_height [expr {round($DIE_HEIGHT / 0.27) * 0.27}]
-set core_right [expr {$DIE_WIDTH - $CORE_MARGIN}]
-set core_top [expr {$die_height - $CORE_MARGIN}]
-puts "floorplan: die [format {%.3f x %.3f} $DIE_WIDTH $die_height] um"
+# outline, height in whole rows
+puts "floorplan: die [format {%.3f x %.3f} $DIE_WIDTH $DIE_HEIGHT] um"
 initialize_floorplan -site $PLACE_SITE \
-  -die_area [list 0 0 $DIE_WIDTH $die_height] \
+  -die_area [list 0 0 $DIE_WIDTH $DIE_HEIGHT] \
   -core_area [list $CORE_MARGIN $CORE_MARGIN $core_right $core_top]
 source [file join $PLATFORM_DIR openRoad make_tracks.tcl]
 
@@ -23,9 +20,11 @@ source [file join $flow_dir macros.tcl]
 # core edge less an endcap, so that the narrow revision only moves the strip's own cells.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set narrow_width [expr {floor($DIE_WIDTH * (1.0 - $EAST_STRIP_SHARE) / $EAST_STRIP_GRID) * $EAST_STRIP_GRID}]
 set endcap_width [[[ord::get_db] findMaster $TAP_CELL_NAME] getWidth]
-set strip_left [expr {round(($narrow_width - $CORE_MARGIN) * $dbu) - $endcap_width}]
+set strip_left [expr {round(($NARROW_DIE_WIDTH - $CORE_MARGIN) * $dbu) - $endcap_width}]
+if {$strip_left != round($EAST_STRIP_LEFT * $dbu)} {
+  error "floorplan: the endcap is [expr {double($endcap_width) / $dbu}] um wide, not the two sites that the settings allow"
+}
 set core [$block getCoreArea]
 set region [odb::dbRegion_create $block east_strip]
 $region setRegionType EXCLUSIVE

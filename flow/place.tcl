@@ -100,7 +100,7 @@ write_verilog -remove_cells [list $TAP_CELL_NAME] [stage_file 3_place v]
 # The outline is set for the target utilization from this placement (core of W - 2m by aspect x W - 2m).
 set figures [design_figures]
 set used [expr {[dict get $figures utilization_pct] / 100.0 * [dict get $figures core_area_um2]}]
-set core_target [expr {$used / $CORE_UTILIZATION_MAX}]
+set core_target [expr {$used / $CORE_UTILIZATION_TARGET}]
 set a $DIE_ASPECT
 set b [expr {-2.0 * $CORE_MARGIN * (1.0 + $DIE_ASPECT)}]
 set c [expr {4.0 * $CORE_MARGIN * $CORE_MARGIN - $core_target}]

@@ -33,41 +33,99 @@ foreach vt $ASAP7_USE_VT {
   }
 }
 
-# floorplan, sizes in um
-set DIE_WIDTH 196.0
+# floorplan, sizes in um. DIE_WIDTH is the one setting of the outline: the height, the macro
+# origins, the east strip and the pin spans below follow from it and from the macros' sizes,
+# which are read from their views. The plan's floorplan section gives the width's derivation.
+set DIE_WIDTH 200.448
+# Only the floorplan check's failing cases set this, to lay out an outline that the check must reject.
+if {[info exists ::env(LAYOUT_DIE_WIDTH)]} {
+  set DIE_WIDTH $::env(LAYOUT_DIE_WIDTH)
+}
 set DIE_ASPECT 1.25
-set DIE_HEIGHT [expr {$DIE_WIDTH * $DIE_ASPECT}]
+set ROW_HEIGHT 0.27
+set SITE_WIDTH 0.054
+set DIE_HEIGHT [expr {round($DIE_WIDTH * $DIE_ASPECT / $ROW_HEIGHT) * $ROW_HEIGHT}]
 set CORE_MARGIN 1.08
-set CORE_UTILIZATION_MAX 0.50
+# utilization after placement, the target and the band that the floorplan check holds
+set CORE_UTILIZATION_TARGET 0.50
+set CORE_UTILIZATION_MIN 0.495
+set CORE_UTILIZATION_MAX 0.505
 set EAST_STRIP_SHARE 0.03
 set EAST_STRIP_GRID 0.432
 set EAST_STRIP_MEMBERS {u_dose_output}
 
-# shot store, four macros against the west edge
+proc lef_macro_size {master} {
+  global PLATFORM_DIR
+  set channel [open [file join $PLATFORM_DIR lef $master.lef]]
+  set text [read $channel]
+  close $channel
+  if {![regexp {SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
+    error "settings: no SIZE in the view of $master"
+  }
+  return [list $width $height]
+}
+proc settings_snap {value step} {
+  return [format %.3f [expr {round($value / $step) * $step}]]
+}
+proc settings_floor {value step} {
+  return [format %.3f [expr {floor($value / $step + 1e-9) * $step}]]
+}
+
+set core_left $CORE_MARGIN
+set core_bottom $CORE_MARGIN
+set core_right [expr {$DIE_WIDTH - $CORE_MARGIN}]
+set core_top [expr {$DIE_HEIGHT - $CORE_MARGIN}]
+set core_height [expr {$core_top - $core_bottom}]
+# The narrow revision's rows end here, an endcap inside its core edge.
+set NARROW_DIE_WIDTH [expr {floor($DIE_WIDTH * (1.0 - $EAST_STRIP_SHARE) / $EAST_STRIP_GRID + 1e-9) * $EAST_STRIP_GRID}]
+set EAST_STRIP_LEFT [expr {$NARROW_DIE_WIDTH - $CORE_MARGIN - 2 * $SITE_WIDTH}]
+
+# shot store, four macros in the north-west corner, two facing pairs, one a bank, so that the
+# logic that reads and writes it gathers at the channels' south mouths with the row buffer
 set STORE_MASTER fakeram7_2048x39
 set STORE_UNIT u_store
-set STORE_ORIGIN {2.0 36.0}
+set STORE_WEST_GAP 0.92
+set STORE_NORTH_GAP 0.92
 set STORE_CHANNEL 10.0
 set STORE_BACK_GAP 0.7
+lassign [lef_macro_size $STORE_MASTER] store_width store_height
+set STORE_ORIGIN [list [settings_snap [expr {$core_left + $STORE_WEST_GAP}] $SITE_WIDTH] \
+  [settings_floor [expr {$core_top - $STORE_NORTH_GAP - $store_height}] $ROW_HEIGHT]]
+set store_east [expr {[lindex $STORE_ORIGIN 0] + 4 * $store_width + 2 * $STORE_CHANNEL + $STORE_BACK_GAP}]
+set store_east_channel [expr {$store_east - $store_width - $STORE_CHANNEL / 2.0}]
 
-# row buffer, a facing pair under the second channel mouth
+# row buffer, a facing pair centred under the store's east channel, at the south edge
 set ROW_BUFFER_MASTER fakeregfile_64x64
 set ROW_BUFFER_UNIT u_row_buffer
-set ROW_BUFFER_ORIGIN {64.0 4.0}
-set ROW_BUFFER_CHANNEL 10.0
+set ROW_BUFFER_CHANNEL 12.0
+set ROW_BUFFER_SOUTH_GAP 2.92
+lassign [lef_macro_size $ROW_BUFFER_MASTER] row_buffer_width
+set ROW_BUFFER_ORIGIN [list [settings_snap [expr {$store_east_channel - $row_buffer_width - $ROW_BUFFER_CHANNEL / 2.0}] $SITE_WIDTH] \
+  [settings_snap [expr {$core_bottom + $ROW_BUFFER_SOUTH_GAP}] $ROW_HEIGHT]]
 
-# line buffers, two facing stacks around the column adder trees
+# line buffers, two facing stacks around the column adder trees east of the store; the share
+# is the part of the core's free height south of the west stack
 set LINE_BUFFER_MASTER fakeregfile_128x64
 set LINE_BUFFER_UNIT u_column_filter
-set LINE_BUFFER_ORIGIN {112.0 80.0}
-set LINE_BUFFER_CHANNEL 20.0
-set LINE_BUFFER_REACH 52.0
+set LINE_BUFFER_COUNT 5
+set LINE_BUFFER_WEST_GAP 8.0
+set LINE_BUFFER_SOUTH_SHARE 0.4
+set LINE_BUFFER_CHANNEL 24.0
+set LINE_BUFFER_REACH 54.0
+lassign [lef_macro_size $LINE_BUFFER_MASTER] line_buffer_width line_buffer_height
+set line_stack_height [expr {(($LINE_BUFFER_COUNT + 1) / 2) * $line_buffer_height}]
+set LINE_BUFFER_ORIGIN [list [settings_snap [expr {$store_east + $LINE_BUFFER_WEST_GAP}] $SITE_WIDTH] \
+  [settings_snap [expr {$core_bottom + $LINE_BUFFER_SOUTH_SHARE * ($core_height - $line_stack_height)}] $ROW_HEIGHT]]
 
-# exposure window, a facing pair in the north-east
+# exposure window, a facing pair in the north-east, clear of the east strip
 set EXPOSURE_MASTER fakeregfile_128x64
 set EXPOSURE_UNIT u_exposure_window
-set EXPOSURE_ORIGIN {150.0 198.0}
 set EXPOSURE_CHANNEL 10.0
+set EXPOSURE_EAST_GAP 12.0
+set EXPOSURE_NORTH_GAP 12.0
+lassign [lef_macro_size $EXPOSURE_MASTER] exposure_width exposure_height
+set EXPOSURE_ORIGIN [list [settings_snap [expr {$EAST_STRIP_LEFT - $EXPOSURE_EAST_GAP - 2 * $exposure_width - $EXPOSURE_CHANNEL}] $SITE_WIDTH] \
+  [settings_snap [expr {$core_top - $EXPOSURE_NORTH_GAP - $exposure_height}] $ROW_HEIGHT]]
 
 # macro keep-out and the rows cut around it
 set MACRO_PLACE_HALO 1.0
@@ -75,13 +133,19 @@ set MACRO_ROWS_HALO_X 1.0
 set MACRO_ROWS_HALO_Y 1.0
 set PIN_COLUMN_KEEPOUT 0.046
 
-# pins
+# pins, spans as shares of the edge they lie on: the shot input at the south end of the west
+# edge beside the intake, the dose output on the east edge beside the updater, the register
+# port and scan in the middle of the north edge
 set IO_PLACER_H M4
 set IO_PLACER_V M5
-set SHOT_IN_SPAN {2.0 34.0}
-set DOSE_OUT_SPAN {120.0 230.0}
-set REG_PORT_SPAN {100.0 170.0}
-set SCAN_CONTROL_SPAN {90.0 98.0}
+set SHOT_IN_LENGTH 32.0
+set DOSE_OUT_SHARES {0.49 0.94}
+set REG_PORT_SHARES {0.51 0.87}
+set SCAN_CONTROL_SHARES {0.46 0.50}
+set SHOT_IN_SPAN [list [expr {$core_bottom + $STORE_WEST_GAP}] [expr {$core_bottom + $STORE_WEST_GAP + $SHOT_IN_LENGTH}]]
+set DOSE_OUT_SPAN [list [settings_snap [expr {[lindex $DOSE_OUT_SHARES 0] * $DIE_HEIGHT}] 0.1] [settings_snap [expr {[lindex $DOSE_OUT_SHARES 1] * $DIE_HEIGHT}] 0.1]]
+set REG_PORT_SPAN [list [settings_snap [expr {[lindex $REG_PORT_SHARES 0] * $DIE_WIDTH}] 0.1] [settings_snap [expr {[lindex $REG_PORT_SHARES 1] * $DIE_WIDTH}] 0.1]]
+set SCAN_CONTROL_SPAN [list [settings_snap [expr {[lindex $SCAN_CONTROL_SHARES 0] * $DIE_WIDTH}] 0.1] [settings_snap [expr {[lindex $SCAN_CONTROL_SHARES 1] * $DIE_WIDTH}] 0.1]]
 set CLOCK_PIN_OFFSETS {clk -1.0 rst_n 1.0}
 set SOUTH_MIDDLE_SHARE 0.10
 

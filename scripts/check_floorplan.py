@@ -558,9 +558,11 @@ def main():
         used += cell["size"][0] * cell["size"][1]
         unplaced += not entry["placed"]
     report.check("every instance placed", unplaced == 0, f"{unplaced} unplaced")
-    limit = number(settings, "CORE_UTILIZATION_MAX")
-    report.check("utilization", used / core_area <= limit + 0.005,
-                 "%.2f %% of %.1f um2 (cells, taps and macros), limit %.1f %%" % (100 * used / core_area, core_area, 100 * limit))
+    # The band holds from both sides, so that the outline neither falls behind the design nor is padded.
+    low, high = number(settings, "CORE_UTILIZATION_MIN"), number(settings, "CORE_UTILIZATION_MAX")
+    report.check("utilization", low <= used / core_area <= high,
+                 "%.2f %% of %.1f um2 (cells, taps and macros), band %.1f to %.1f %%"
+                 % (100 * used / core_area, core_area, 100 * low, 100 * high))
 
     check_macros(report, design, cells, settings, core)
     check_pins(report, design, settings)

@@ -82,10 +82,10 @@ scheme = "qualified"
 from = ["u_reg_file.xfer_rdata"]
 reason = "held stable while the acknowledge is high; the front end reads it only after its synchronized acknowledge"
 
-# narrow outline: 190.1 x 244.9 um at most, 56% utilization after the strip
+# narrow outline: 194.4 x 250.6 um at most, 56% utilization after the strip
 [[goal]]
 figure = "die_area_um2"
-max = 46555.5
+max = 48716.7
 
 [[goal]]
 figure = "utilisation_pct"
