@@ -336,59 +336,104 @@ shift       1          1          clk 10 ns, reg_clk 10 ns
 Floorplan
 ---------
 
-The outline is sized from the placed, scan-inserted and repaired design with
-its taps at 50% utilization, with a height of 1.25 times the width. At 11 taps
-and before the carry store that design held about 6,800 um2 of standard
-cells, 233 um2 of taps and 15,982 um2 of macros (four 20.33 x 166.6 um, seven
-8.36 x 33.6 um and two 8.36 x 28.0 um), so the core needed about 46,000 um2.
-The outline is 196.0 um wide and 244.9 um high, which gave 49.0% after
-placement. It stayed when the carry store was added, and the design now holds
-about 8,400 um2 of standard cells after placement, 52.3% of the core. The
-clock tree, hold and timing repair may add at most 8 points, so that the routed
-base stays at or below 54%. It measured 52.9%.
+Outline. The outline is sized from the placed, scan-inserted design with its
+taps at 50% utilization after placement, with a height of 1.25 times the
+width. Release 1.1 sizes it from the design of the RTL freeze at ``88ed56d``,
+placed on release 1.0's outline (196.0 x 244.89 um) by the flow of commit
+``0e0e16d``: 8,402.5 um2 of standard cells, 232.6 um2 of taps and 15,982.3
+um2 of macros (four 20.33 x 166.6 um, seven 8.36 x 33.6 um and two
+8.36 x 28.0 um), 24,617.4 um2 in all, which filled 52.33% of that core. At
+50% the core needs 49,234.8 um2. With a core margin of 1.08 um on each side
+and a core of (W - 2.16) x (1.25 W - 2.16) um, that gives W = 200.4 um
+(``die_width_for_target_um`` of the placement). The width is rounded to the
+east strip's 0.432 um grid (the least common multiple of the 0.054 um site and
+the 0.048 um M5 pin pitch), 200.448 um, and the height, 1.25 times that, is
+250.56 um, exactly 928 rows of 0.27 um. The die is 50,224 um2 and the core
+198.288 x 248.4 um (49,254.7 um2). Placed on it by the flow of commit
+``8ebb3ca``, the design fills 49.91% of the core after placement
+(8,365.3 um2 of cells, 237.5 um2 of taps) and 50.72% when routed.
 
-The macros follow the data flow (``flow/settings.tcl`` holds every origin and
-channel, and the scripts find the macros by master and unit):
+The floorplan check holds utilization after placement between 49.5% and
+50.5%, so that the outline can neither fall behind the design nor be padded,
+and a routed base at or below 54%. Release 1.0's outline sized the design
+before the carry store (6,800 um2 of cells) and filled 52.3% once the carry
+store was in.
 
-- The four shot-store macros stand upright against the west edge from
-  x = 2 um and y = 36 um, as two face-to-face pairs with a 10 um channel each,
-  one pair a bank, the two inner macros back to back. They are flipped so that
-  their clock pins lie at their south ends, next to the clock entry.
-- The two row-buffer macros face each other under the second channel's south
-  mouth, beside the intake and the rasterizer in the south band.
+Size. The plan first gave about 50,000 placed instances. At the RTL freeze of
+``88ed56d``, synthesis gives 50,311 cells, of which the carry store's 1,984
+flops with their selects and adders are the largest addition since the first
+freeze (40,919 cells). Placement adds 3,520: 211 port buffers and scan-input
+delay cells, a scan-enable tree of 436 buffers, tie cells and electrical
+repair buffers, for 53,831 placed instances. The clock tree (515 buffers),
+setup repair and about 2,600 hold buffers bring the routed base to 57,438.
+The planned size is therefore about 54,000 placed and 57,500 routed
+instances. Nothing in the function was added or taken out to reach it.
+
+``flow/settings.tcl`` holds the width as the one setting of the outline. The
+height, the macro origins, the channels, the east strip and the pin spans
+follow from it and from the macro sizes, which the settings read from the
+macros' views, so a new outline is one setting. The macros follow the data
+flow:
+
+- The four shot-store macros stand upright in the north-west corner, 0.92 um
+  inside the core's west and north edges, as two face-to-face pairs with a
+  10 um channel each, one pair a bank, the two inner macros back to back.
+  They are flipped so that their clock pins lie at their south ends. The
+  south-west band that the store leaves free (81.8 um high) takes the
+  rasterizer and the row buffer's carry store at the channels' south mouths,
+  around the row-buffer macros. On release 1.0's outline the store stood
+  nearly centred on the west edge and left an empty band of 41 um over it.
+- The two row-buffer macros face each other across a 12 um channel, centred
+  under the store's east channel and 2.92 um above the core's south edge,
+  with the rasterizer's read-add-write loop between them.
 - The five line buffers stand in two facing stacks around the column filter's
-  adder trees east of the store (origin x = 112 um, y = 80 um), a 20 um channel
-  between them, every pin within about 52 um of the trees.
-- The two exposure-window macros face each other in the north-east near the
+  adder trees, 8 um east of the store, with a 24 um channel between them (20
+  um in release 1.0). The west stack of three sits at 40% of the core's free
+  height, so that the row filter takes the south-east beside the lower line
+  buffers, and the east stack of two is centred opposite. Every pin lies within 54 um of the
+  trees.
+- The two exposure-window macros face each other in the north-east, 12 um
+  inside the core's north edge and 12 um west of the east strip, next to the
   updater.
 - The east strip holds no macro, and only the dose output is fenced into it,
   so that the narrow revision only moves the east pins and the output unit.
-  The fence starts where the narrow revision's rows end (x = 188.892 um, the
+  The fence starts where the narrow revision's rows end (x = 193.212 um, the
   narrow core edge less an endcap) and is filled once the scan swap has
   rebuilt the output unit's flops.
 
-Pins sit by interface: the shot input on the lower west edge (y = 2 to 34 um),
-the dose output on the east edge, the register port and scan on the north edge,
-and ``clk`` and ``rst_n`` in the middle of the south edge. Horizontal pins use
-M4 and vertical pins M5.
+The layout of each arrangement was judged at placement and global route before
+it was routed (run record "Release 1.1: the outline of the current RTL
+freeze"). With the store centred as in release 1.0, the worst setup slack
+after placement was -95.5 ps; with the store in the north-west corner it was
++0.6 ps, and the flow's routed slack +33.0 ps.
+
+Pins sit by interface, with spans as shares of their edge: the shot input at
+the south end of the west edge (y = 2 to 34 um), the dose output on the east
+edge (49% to 94% of the height), the register port on the north edge (51% to
+87% of the width), scan controls and chain 7 at 46% to 50% of the north edge,
+each clk chain's pair over its own seventh of the north edge, and ``clk`` and
+``rst_n`` in the middle of the south edge. Horizontal pins use M4 and vertical
+pins M5.
 
 The grid has M1 and M2 rails, straps on M5, M6 and M7, and M8 and M9 straps of
-1.6 um at a 10.8 um pitch, with the block supply pins on M9. Each macro gets M5
-straps of its own at a 1.08 um pitch over its M4 supply pins, because a
-register file is only 8.36 um wide. The cut pitch between M6 and M7 is
-0.078 um and between M8 and M9 0.114 um, to keep the via arrays within the
-deck's spacing.
+1.6 um at a 10.8 um pitch, with the block supply pins on M9. The straps are
+laid over the core from fixed offsets, so their number follows the outline.
+Each macro gets M5 straps of its own at a 1.08 um pitch over its M4 supply
+pins, because a register file is only 8.36 um wide. The cut pitch between M6
+and M7 is 0.078 um and between M8 and M9 0.114 um, to keep the via arrays
+within the deck's spacing.
 
 Narrow revision
 ---------------
 
 The narrow revision (``pec_engine_narrow``) gives the east 3% of the width to
 the shot formatter and keeps the base's netlist, height and timing targets.
-Its die is 190.08 um wide: 196.0 um less 3% is 190.12 um, rounded down to a
+Its die is 194.4 um wide: 200.448 um less 3% is 194.43 um, rounded down to a
 multiple of 0.432 um, the least common multiple of the 0.054 um site and the
-0.048 um M5 pin pitch. The strip is therefore 5.92 um. With the 1.08 um core
-margin the core is 187.92 x 242.73 um (45,614 um2), and the base's cells,
-taps and macros fill 54.6% of it, against a limit of 56%.
+0.048 um M5 pin pitch. The strip is therefore 6.048 um. With the 1.08 um core
+margin the core is 192.24 x 248.4 um (47,752 um2), and the base's routed
+cells, taps and macros fill 52.31% of it (flow of commit ``8ebb3ca``),
+against a limit of 56%.
 
 The revision is an ECO on the base's routed layout, and only buffers and cell
 sizes may differ from the base's netlist:
@@ -396,8 +441,8 @@ sizes may differ from the base's netlist:
 - The east pins move west by exactly the strip and keep their order, height
   and layer. Every other pin keeps its place and layer. No north or south pin
   may lie in the strip, since moving one would change the chip's floorplan.
-- Rows end at the new core edge (x = 189.0 um) with an endcap. Cells that
-  reach past x = 188.892 um, where the endcaps begin, are legalized inside it
+- Rows end at the new core edge (x = 193.32 um) with an endcap. Cells that
+  reach past x = 193.212 um, where the endcaps begin, are legalized inside it
   with every other cell locked. These are the output unit's fenced flops.
 - The grid is the base's, built again on the narrow core, so that straps that
   would cross the new core edge are left out. Away from the edge every strap
@@ -405,8 +450,8 @@ sizes may differ from the base's netlist:
 - Nets of moved cells and pins, and nets with wire beyond the new core edge,
   are routed again. Timing is repaired only by sizing and buffering.
 
-``flow/narrow_settings.tcl`` holds the width, and the tools guide gives the
-make targets.
+``flow/settings.tcl`` derives the width from the base's, and the tools guide
+gives the make targets.
 
 Clock tree
 ----------
@@ -417,4 +462,5 @@ clock pins are taken off the clock net before the tree is built and each hangs
 from its own buffer on the leaf net nearest to it, because the tree builder
 otherwise puts every macro on one macro tree that arrives far from the flops.
 Insertion delay is at most 350 ps at the slow corner to every flop and macro
-clock pin. The measured range is 223 to 254 ps, with 31 ps of skew.
+clock pin. On release 1.1's base (commit ``8ebb3ca``, the project's clock
+check) the range is 231.7 to 261.6 ps at SS, with 29.9 ps of skew.
