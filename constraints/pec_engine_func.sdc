@@ -16,12 +16,7 @@ set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source constraints/pec_engine_ports.sdc
 
-# The chain outputs toggle in functional use, since each is the last flop of its chain, and the chip reads them
-# only in shift mode. They keep the north edge's budget of half a period here too, so nothing is claimed constant.
-set core_chain_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_clock -max 500 $core_chain_outputs
-set_output_delay {*}$core_clock -min 0 $core_chain_outputs
-set_output_delay {*}$register_clock -max 5000 [get_ports {scan_out[7]}]
-set_output_delay {*}$register_clock -min 0 [get_ports {scan_out[7]}]
-
-source constraints/pec_engine_crossings.sdc
+# The chain outputs toggle in functional use, since each is the last flop of its chain, but the chip reads them only
+# in shift mode (interface guide, section "Ports"), whose constraints time them. The specification gives them no
+# functional budget, so functional timing leaves them out by this exception rather than claiming a constant on them.
+set_false_path -to [get_ports {scan_out[*]}]

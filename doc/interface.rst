@@ -34,7 +34,9 @@ scan_out          out   8      north      chain outputs, 5.0 ns in shift
 ================= ===== ====== ========== ==================================
 
 Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output drives
-10 fF. In functional use ``scan_en`` and ``scan_mode`` are held at 0.
+10 fF. In functional use ``scan_en`` and ``scan_mode`` are held at 0, the chip
+holds ``scan_in`` at 0, and ``scan_out`` is not read: it carries the last flop
+of each chain and toggles, but it has a timing budget only in shift.
 
 Streams
 -------
