@@ -133,16 +133,18 @@ set MACRO_ROWS_HALO_X 1.0
 set MACRO_ROWS_HALO_Y 1.0
 set PIN_COLUMN_KEEPOUT 0.046
 
-# pins, spans as shares of the edge they lie on: the shot input at the south end of the west
-# edge beside the intake, the dose output on the east edge beside the updater, the register
-# port and scan in the middle of the north edge
+# pins: the shot input on the west edge just south of the store, where its channels open to the
+# intake; the other spans as shares of their edge, the dose output on the east edge beside the
+# updater, the register port and scan in the middle of the north edge
 set IO_PLACER_H M4
 set IO_PLACER_V M5
 set SHOT_IN_LENGTH 32.0
 set DOSE_OUT_SHARES {0.49 0.94}
 set REG_PORT_SHARES {0.51 0.87}
 set SCAN_CONTROL_SHARES {0.46 0.50}
-set SHOT_IN_SPAN [list [expr {$core_bottom + $STORE_WEST_GAP}] [expr {$core_bottom + $STORE_WEST_GAP + $SHOT_IN_LENGTH}]]
+set SHOT_IN_GAP 2.0
+set SHOT_IN_SPAN [list [settings_snap [expr {[lindex $STORE_ORIGIN 1] - $SHOT_IN_GAP - $SHOT_IN_LENGTH}] 0.1] \
+  [settings_snap [expr {[lindex $STORE_ORIGIN 1] - $SHOT_IN_GAP}] 0.1]]
 set DOSE_OUT_SPAN [list [settings_snap [expr {[lindex $DOSE_OUT_SHARES 0] * $DIE_HEIGHT}] 0.1] [settings_snap [expr {[lindex $DOSE_OUT_SHARES 1] * $DIE_HEIGHT}] 0.1]]
 set REG_PORT_SPAN [list [settings_snap [expr {[lindex $REG_PORT_SHARES 0] * $DIE_WIDTH}] 0.1] [settings_snap [expr {[lindex $REG_PORT_SHARES 1] * $DIE_WIDTH}] 0.1]]
 set SCAN_CONTROL_SPAN [list [settings_snap [expr {[lindex $SCAN_CONTROL_SHARES 0] * $DIE_WIDTH}] 0.1] [settings_snap [expr {[lindex $SCAN_CONTROL_SHARES 1] * $DIE_WIDTH}] 0.1]]
