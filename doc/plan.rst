@@ -350,8 +350,8 @@ east strip's 0.432 um grid (the least common multiple of the 0.054 um site and
 the 0.048 um M5 pin pitch), 200.448 um, and the height, 1.25 times that, is
 250.56 um, exactly 928 rows of 0.27 um. The die is 50,224 um2 and the core
 198.288 x 248.4 um (49,254.7 um2). Placed on it by the flow of commit
-``8ebb3ca``, the design fills 49.91% of the core after placement
-(8,365.3 um2 of cells, 237.5 um2 of taps) and 50.72% when routed.
+``7d3064f``, the design fills 49.88% of the core after placement
+(8,348.2 um2 of cells, 237.5 um2 of taps) and 50.64% when routed.
 
 The floorplan check holds utilization after placement between 49.5% and
 50.5%, so that the outline can neither fall behind the design nor be padded,
@@ -362,12 +362,13 @@ store was in.
 Size. The plan first gave about 50,000 placed instances. At the RTL freeze of
 ``88ed56d``, synthesis gives 50,311 cells, of which the carry store's 1,984
 flops with their selects and adders are the largest addition since the first
-freeze (40,919 cells). Placement adds 3,520: 211 port buffers and scan-input
-delay cells, a scan-enable tree of 436 buffers, tie cells and electrical
-repair buffers, for 53,831 placed instances. The clock tree (515 buffers),
-setup repair and about 2,600 hold buffers bring the routed base to 57,438.
-The planned size is therefore about 54,000 placed and 57,500 routed
-instances. Nothing in the function was added or taken out to reach it.
+freeze (40,919 cells). In the flow of commit ``7d3064f``, placement adds
+3,169: 211 port buffers and scan-input delay cells, a scan-enable tree of 436
+buffers, 262 tie cells and the placer's electrical repair buffers, for 53,480
+placed instances. The clock tree (530 buffers), timing repair and about 2,800
+hold buffers bring the routed base to 57,446. The planned size is therefore
+about 54,000 placed and 56,000 to 57,500 routed instances, since repair
+varies from layout to layout. Nothing in the function was added or taken out to reach it.
 
 ``flow/settings.tcl`` holds the width as the one setting of the outline. The
 height, the macro origins, the channels, the east strip and the pin spans
@@ -401,14 +402,19 @@ flow:
   narrow core edge less an endcap) and is filled once the scan swap has
   rebuilt the output unit's flops.
 
-The layout of each arrangement was judged at placement and global route before
-it was routed (run record "Release 1.1: the outline of the current RTL
-freeze"). With the store centred as in release 1.0, the worst setup slack
-after placement was -95.5 ps; with the store in the north-west corner it was
-+0.6 ps, and the flow's routed slack +33.0 ps.
+Three arrangements were laid out on the new outline and judged at global
+route (run record "Release 1.1: the outline of the current RTL freeze"). With
+the store centred on the west edge as in release 1.0, the worst setup slack
+at global route was +15.2 ps; with the store in the north-west corner, +13.3
+ps with the line buffers at 55% of the free height and +27.9 ps at 40%, which
+was kept. Slack after placement, before the clock tree, swung between -89 and
++16 ps between runs that differed only slightly, so it did not decide. The
+signed-off layout then moved the shot input pins up to the store.
 
-Pins sit by interface, with spans as shares of their edge: the shot input at
-the south end of the west edge (y = 2 to 34 um), the dose output on the east
+Pins sit by interface: the shot input on the west edge just south of the
+store, where its channels open to the intake (y = 47.8 to 79.8 um, 2 um
+below the store), and, with spans as shares of their edge, the dose output on
+the east
 edge (49% to 94% of the height), the register port on the north edge (51% to
 87% of the width), scan controls and chain 7 at 46% to 50% of the north edge,
 each clk chain's pair over its own seventh of the north edge, and ``clk`` and
@@ -432,7 +438,7 @@ Its die is 194.4 um wide: 200.448 um less 3% is 194.43 um, rounded down to a
 multiple of 0.432 um, the least common multiple of the 0.054 um site and the
 0.048 um M5 pin pitch. The strip is therefore 6.048 um. With the 1.08 um core
 margin the core is 192.24 x 248.4 um (47,752 um2), and the base's routed
-cells, taps and macros fill 52.31% of it (flow of commit ``8ebb3ca``),
+cells, taps and macros fill 52.23% of it (flow of commit ``7d3064f``),
 against a limit of 56%.
 
 The revision is an ECO on the base's routed layout, and only buffers and cell
@@ -462,5 +468,5 @@ clock pins are taken off the clock net before the tree is built and each hangs
 from its own buffer on the leaf net nearest to it, because the tree builder
 otherwise puts every macro on one macro tree that arrives far from the flops.
 Insertion delay is at most 350 ps at the slow corner to every flop and macro
-clock pin. On release 1.1's base (commit ``8ebb3ca``, the project's clock
-check) the range is 231.7 to 261.6 ps at SS, with 29.9 ps of skew.
+clock pin. On release 1.1's base (commit ``7d3064f``, the project's clock
+check) the range is 222.1 to 250.9 ps at SS, with 28.7 ps of skew.
