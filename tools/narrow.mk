@@ -170,7 +170,9 @@ narrow-signoff: $(NARROW_GDS)
 	signoff run $(NARROW_CONFIG) --out $(NARROW_DIR)/signoff -j $(THREADS)
 	$(MAKE) narrow-checks
 
-# CI places no narrow layout, so its early sign-off reads the synthesized netlist and judges no taps.
-ci-narrow-early: $(SYNTH_NETLIST)
+# CI places no narrow layout, so its early sign-off reads the base's placed netlist, which the narrow
+# revision keeps, and judges no taps. It is the first netlist with the scan chains stitched, so the
+# functional exception on the chain outputs has paths to name.
+ci-narrow-early: $(PLACED_NETLIST)
 	@echo "ci: early sign-off of the narrow revision"
-	signoff run $(NARROW_CONFIG) --early $(SYNTH_NETLIST) --out $(CI_DIR)/narrow_early -j $(THREADS)
+	signoff run $(NARROW_CONFIG) --early $(PLACED_NETLIST) --out $(CI_DIR)/narrow_early -j $(THREADS)
