@@ -216,11 +216,14 @@ reviewed from the requirements and the specification alone.
        flops add about 1,200 to 1,400 um2, so utilization after placement
        rises above the 50% at which the outline was frozen.
      - medium
-     - Not fixed. The outline stays at 196.0 x 244.9 um, so the new freeze
-       measures 52.2% after placement and 52.9% routed (limit 54%). The
-       narrow revision's share is measured on its own layout. The miss is
-       listed as open.
-     - Floorplan check in CI (listed as open), layout figures in ``runs/``
+     - Fixed in release 1.1. Release 1.0 kept the outline at 196.0 x 244.9
+       um (52.3% after placement, 52.9% routed). Release 1.1 sizes the outline
+       from the placed design of the new freeze at 50%: 200.448 x 250.56 um,
+       49.88% after placement and 50.64% routed; the narrow revision is
+       194.4 um wide at 52.23%.
+     - Floorplan check in CI (utilization after placement within 49.5% to
+       50.5%, with two failing outlines), run record "Release 1.1: the
+       outline of the current RTL freeze"
    * - 20
      - A word-edge shot at x = 99.5 in a 100-column tile would carry into
        word 25, which the row filter never reads, and a later full-width tile

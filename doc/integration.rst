@@ -9,9 +9,9 @@ revisions with the same netlist, pins and timing intent:
 ================== ===================== =====================================
 revision           outline (w x h)       status
 ================== ===================== =====================================
-pec_engine         196.0 x 244.89 um     signed off, release 1.0
-pec_engine_narrow  190.08 x 244.89 um    signed off, release 1.0, the base
-                                         with the east strip of 5.92 um
+pec_engine         200.448 x 250.56 um   signed off, release 1.1
+pec_engine_narrow  194.4 x 250.56 um     signed off, release 1.1, the base
+                                         with the east strip of 6.048 um
                                          removed by an ECO
 ================== ===================== =====================================
 
@@ -19,30 +19,32 @@ Both revisions keep the module, LEF macro and Liberty cell name
 ``pec_engine``. A chip that uses both must rename one of them in every view.
 
 Unless a figure names another run, the figures below come from ``make
-signoff`` on a clean checkout of commit ``12d7815`` (run record "Release
-1.0"), which lays out both revisions, signs both off and runs the project's
-own checks on both.
+signoff`` on a clean checkout of commit ``d70b886`` (run record "Release
+1.1"), which lays out both revisions, signs both off and runs the project's
+own checks on both. Both outlines changed from release 1.0 (see "Revision
+history" at the end).
 
 Outline and pins
 ----------------
 
-The block is a rectangle whose height is 1.25 times the base width. The width
-is set in ``flow/settings.tcl`` (``DIE_WIDTH``), and the layout scripts derive
-every other size from it. The narrow revision's width is set in
-``flow/narrow_settings.tcl``. It moves only the east pins, by exactly 5.92 um,
-and they keep their order, heights and layer on the new east edge. Pins sit on
-the edge of their interface:
+The block is a rectangle whose height is 1.25 times the base width (928 rows
+of 0.27 um). The width is set in ``flow/settings.tcl`` (``DIE_WIDTH``), and
+the layout scripts derive every other size from it, the narrow revision's
+width too: the base width less 3%, rounded down to 0.432 um. The narrow
+revision moves only the east pins, by exactly 6.048 um, and they keep their
+order, heights and layer on the new east edge. Pins sit on the edge of their
+interface:
 
 ============== ======== ====== ================================== =====
 interface      edge     layer  span on the edge (base)            pins
 ============== ======== ====== ================================== =====
-shot input     west     M4     y = 2.076 to 33.948 um             66
-dose output    east     M4     y = 120.060 to 123.228 um          34
-register port  north    M5     x = 100.092 to 169.980 um          77
-scan           north    M5     chain pairs at x = 13.5 to 182.5   18
-                               um, controls and chain 7 at
-                               x = 90.0 to 98.5 um
-clk, rst_n     south    M5     x = 97.020 and 98.988 um           2
+shot input     west     M4     y = 47.868 to 79.740 um            66
+dose output    east     M4     y = 122.844 to 126.012 um          34
+register port  north    M5     x = 102.204 to 174.396 um          77
+scan           north    M5     chain pairs at x = 13.836 to       18
+                               186.636 um, controls and chain 7
+                               at x = 97.596 to 100.188 um
+clk, rst_n     south    M5     x = 99.228 and 101.244 um          2
 ============== ======== ====== ================================== =====
 
 The register port includes ``reg_clk`` and ``reg_rst_n``. The full table (name,
@@ -53,7 +55,9 @@ regenerate it with ``make views``, or for one DEF with
 
 Signals use M1 to M7. M8 and M9 carry the power grid, and the block's supply
 pins (``VDD``, ``VSS``) are its M9 straps, 1.6 um wide at a 10.8 um pitch,
-18 of each in the base and 17 ``VDD`` and 18 ``VSS`` in the narrow revision. The abstract blocks every layer from M1 to M9 over the whole die, so
+18 ``VDD`` and 19 ``VSS`` in the base and 18 of each in the narrow revision,
+whose east-most ``VSS`` strap would cross its core edge. The abstract blocks
+every layer from M1 to M9 over the whole die, so
 the top level must not route across the block. It reaches the supplies on the
 M9 pin shapes.
 
@@ -70,16 +74,18 @@ assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output to drive 10 fF.
 ============================== ============== ============== ===============
 figure (func mode)             clk, SS        clk, FF        reg_clk, SS / FF
 ============================== ============== ============== ===============
-insertion delay, own check     219.2 to       142.0 to       63.2 to 64.8 /
-                               250.6 ps       160.6 ps       40.2 to 41.7 ps
-skew, own check                31.4 ps        18.6 ps        1.5 / 1.5 ps
-mean arrival, sign-off         235.3 ps       152.2 ps       64.6 / 41.3 ps
+insertion delay, own check     222.1 to       140.1 to       93.3 to 96.7 /
+                               250.9 ps       161.8 ps       59.4 to 61.4 ps
+skew, own check                28.7 ps        21.7 ps        3.4 / 1.9 ps
+mean arrival, sign-off         238.0 ps       152.5 ps       97.8 / 62.1 ps
 ============================== ============== ============== ===============
 
-Both revisions give the same figures, because the narrow ECO moved no clock
-cell. The clock check reaches 9,989 sinks of ``clk`` (22 of them macro clock
-pins) and 63 of ``reg_clk``. The insertion delay of a sink with the late
-derate reaches 267.7 ps at SS.
+The narrow revision gives the same figures but at FF, where its ``clk``
+insertion delay is 139.6 to 161.8 ps (skew 22.1 ps): the ECO moved no clock
+buffer, but the 68 cells that it moved inside the new edge, the output unit's
+flops, got new clock wires. The clock check reaches 9,989 sinks of ``clk`` (22
+of them macro clock pins) and 63 of ``reg_clk``. The insertion delay of a sink
+with the late derate reaches 270.0 ps at SS.
 
 The stream ports are budgeted against the mean clock arrival at the block's
 registers, at every corner. An input delay of 450 ps (west) means that the
@@ -87,7 +93,7 @@ word reaches the pin at most 450 ps after the clock edge has reached the
 block's registers on average. An output delay of 400 ps (east) means that the
 formatter needs the word 400 ps before the next such edge. Measured from the
 edge at the ``clk`` pin, the west input may therefore arrive 450 ps plus the
-mean arrival after the edge (685 ps at SS), and your top-level budget must
+mean arrival after the edge (688 ps at SS), and your top-level budget must
 include that arrival. The register port has 5.0 ns each way against
 ``reg_clk`` in the same way.
 
@@ -113,16 +119,16 @@ fakeregfile_64x64    2      1.5 mW
 ==================== ====== =========
 
 The macros thus add 29.0 mW. The sign-off power figure of the whole block is
-113.9 mW in both revisions.
+113.7 mW in both revisions.
 
 The block is held to 2% static drop on each rail, measured from its own M9 pin
-shapes, each held ideal. The base measured 1.12% on ``VDD`` and 1.22%
-(8.5 mV) on ``VSS``, and the narrow revision the same, with 17 ``VDD``
-straps instead of 18 because the east-most one would cross its core edge. At
+shapes, each held ideal. The base measured 1.17% (8.2 mV) on ``VDD`` and
+1.16% on ``VSS``, and the narrow revision 1.17% on both, with 18 ``VSS``
+straps instead of 19 because the east-most one would cross its core edge. At
 the chip the top level's drop to those shapes comes on top of the block's, so
 the two levels must share the chip's budget. Size the top-level grid so that
 its own drop at the block's M9 pins stays within the chip's budget less
-1.22%. Where the chip holds the whole path to 2%, that leaves 0.78% (5.4 mV)
+1.17%. Where the chip holds the whole path to 2%, that leaves 0.83% (5.8 mV)
 to the top level. Feed every strap, because the block's figure assumes that
 all of them are supplied.
 
@@ -158,7 +164,7 @@ layout tool's own database, so read the DEF in OpenROAD.
 
 ASAP7 has one set of extraction rules, which serves the slow and the fast
 corner alike, so one SPEF stands for both. Sign-off's own extraction shows the
-same (40.21 pF of wire at SS and at FF).
+same (49.69 pF of wire at SS and at FF).
 
 The SDC of each mode is written by ``scripts/handoff_sdc.py`` from the
 constraints in ``constraints/``, with each sourced file inlined, the variables
@@ -185,8 +191,8 @@ netlist, SPEF and shift SDC. Note these points when you use the models:
 LEF, both models, the netlist, the mode's SDC and the SPEF. It fails on a read
 error, a constraint gap or a pin that the netlist, the abstract and the models
 do not agree on. It then compares each model's port arcs with flat timing of
-the routed block at the same corner. Every port group agreed within 2.8 ps on
-the base and within 1.7 ps on the narrow revision (``compare.txt``).
+the routed block at the same corner. Every port group agreed within 3.0 ps on
+the base and within 0.9 ps on the narrow revision (``compare.txt``).
 
 SRAM timing
 -----------
@@ -198,3 +204,36 @@ slack, the minimum period in the models and the fixed macro powers of the
 drop analysis. The port arcs do not pass through a macro, because every stream
 port is registered next to the pin (interface guide, section "Streams") and so
 is the register port.
+
+Revision history
+----------------
+
+=========== ======================= ==========================================
+release     outline (w x h)         change
+=========== ======================= ==========================================
+1.0         base 196.0 x 244.89 um, first hand-off (make signoff on a clean
+            narrow 190.08 x         checkout of ``12d7815``)
+            244.89 um
+1.1         base 200.448 x 250.56   both outlines sized again for the RTL
+            um, narrow 194.4 x      freeze of ``88ed56d`` (the row buffer's
+            250.56 um               carry store), at 50% utilization after
+                                    placement; the floorplan was drawn again
+                                    for the new outline (make signoff on a
+                                    clean checkout of ``d70b886``)
+=========== ======================= ==========================================
+
+From release 1.0 to 1.1 the base grew by 4.448 um in width and 5.67 um in
+height (47,998 to 50,224 um2 of die), and the narrow revision by 4.32 um in
+width and 5.67 um in height (46,549 to 48,709 um2), with an east strip of
+6.048 um instead of 5.92 um. The netlist's function, ports, pin edges and pin
+layers are the same. Every pin moved with its edge: the east pins by the
+width, the north pins by the height. Along their edges, the shot input pins
+moved 45.792 um north with the store, in the same order, ``clk`` and
+``rst_n`` moved 2.2 and 2.3 um east, and the dose output (1.4 to 4.2 um),
+scan (0.2 to 10.0 um) and register port pins (0.7 to 72.9 um) took new places
+in a new order within the new spans, which the pin placer chose for the new
+floorplan. Take every place from
+``pins.csv`` of release 1.1; none from release 1.0 carries over. The figures
+compare the pin tables of the two releases' base layouts.
+The scan chain outputs now carry an output budget in func mode instead of a
+constant (section "Clocks and timing").

@@ -107,6 +107,60 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 0
      - 0
      - 56,297 cells, 52.9% and 54.6%
+   * - 1.1 outline, arrangement A (store centred), 200.448 um
+     - scratch, ``2361b74``
+     - flow, routed
+     - +22.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 57,068 cells, 50.65%
+   * - 1.1 outline, arrangement C (store north-west), 200.448 um
+     - ``8ebb3ca``
+     - sign-off (FAIL: sdc, runs stopped)
+     - +33.0 (flow)
+     - 0
+     - +8.9 (flow)
+     - 0
+     - 0
+     - 57,438 cells, 50.72%
+   * - 1.1 outline, scan outputs by a false path alone, 200.448 um
+     - ``fce406f``
+     - sign-off (FAIL: constrained, exceptions, runs stopped)
+     - +11.7 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0
+     - 56,295 cells, 50.49%
+   * - 1.1 outline, shot input by the store, 200.448 um
+     - ``7d3064f``
+     - sign-off (PASS)
+     - +27.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 57,446 cells, 50.64%
+   * - narrow revision, 194.4 um
+     - base of ``7d3064f``
+     - sign-off (PASS)
+     - +27.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 57,446 cells, 52.23%
+   * - release 1.1, both revisions from a clean checkout
+     - ``d70b886``
+     - sign-off (PASS, both; release bars not run)
+     - +27.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 57,446 cells, 50.64% and 52.23%
 
 Records: ``synth_first.rst`` (threshold-voltage mix and worst paths),
 ``signoff_first.rst`` (the first full sign-off, failures by class),
@@ -114,4 +168,6 @@ Records: ``synth_first.rst`` (threshold-voltage mix and worst paths),
 the frozen outline), ``narrow_eco.rst`` (the narrow revision as an ECO on
 the base layout), ``throughput_model.rst`` (the attempts on straddled tiles
 and the carry store), ``rtl_refreeze.rst`` (the RTL frozen again with the
-carry store, and its sign-off) and ``release.rst`` (release 1.0).
+carry store, and its sign-off), ``release.rst`` (release 1.0),
+``outline_1_1.rst`` (the outline of the current RTL freeze and its floorplan)
+and ``release_1_1.rst`` (release 1.1).

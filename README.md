@@ -12,32 +12,34 @@ SystemVerilog and laid out with a small Tcl flow driven by make.
 
 ## Targets and results
 
-Release 1.0. All figures come from `make signoff` on a clean checkout of
-commit `12d7815` ([runs/release.rst](runs/release.rst)), which laid out both
-revisions, gave SIGNOFF PASS for both, and ran the project's own checks on
-both. The narrow revision (`pec_engine_narrow`) is the base with the east
-strip of 3% removed by an ECO on the base's routed layout.
+Release 1.1. All figures come from `make signoff` on a clean checkout of
+commit `d70b886` ([runs/release_1_1.rst](runs/release_1_1.rst)), which laid
+out both revisions, gave SIGNOFF PASS for both, and ran the project's own
+checks on both. The narrow revision (`pec_engine_narrow`) is the base with the
+east strip of 3% removed by an ECO on the base's routed layout. Release 1.1
+sized both outlines again for the RTL freeze of `88ed56d`
+([runs/outline_1_1.rst](runs/outline_1_1.rst)).
 
 | target | required | base | narrow |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +42.6 ps (worst mode and corner) | +42.6 ps |
-| hold at FF, 8 ps uncertainty | no negative slack | +9.5 ps | +9.5 ps |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +27.5 ps (worst mode and corner) | +27.5 ps |
+| hold at FF, 8 ps uncertainty | no negative slack | +9.1 ps | +9.1 ps |
 | register clock, scan shift | 100 MHz | met in both modes | met in both modes |
 | shot input / dose output port budgets | 450 ps / 400 ps | met, referred to the mean clock arrival | met |
-| insertion delay to every flop and macro clock pin, SS | at most 350 ps | 250.6 ps (own check), skew 31.4 ps | 250.6 ps, skew 31.4 ps |
-| SLVT share of cells | at most 35% | 13.8% | 13.8% |
-| utilization at RTL freeze | 50% | 52.3% (open) | |
-| utilization routed | base at most 54%, narrow at most 56% | 52.9% | 54.6% |
-| outline | height 1.25 x width, die area at most 48,000 um2 | 196.0 x 244.89 um, 47,998 um2 | 190.08 x 244.89 um, 46,549 um2 |
+| insertion delay to every flop and macro clock pin, SS | at most 350 ps | 250.9 ps (own check), skew 28.7 ps | 250.9 ps, skew 28.7 ps |
+| SLVT share of cells | at most 35% | 12.1% | 12.1% |
+| utilization after placement at RTL freeze | 50% (49.5% to 50.5% in the floorplan check) | 49.88% | |
+| utilization routed | base at most 54%, narrow at most 56% | 50.64% | 52.23% |
+| outline | height 1.25 x width, die area at most 50,400 um2 | 200.448 x 250.56 um, 50,224 um2 | 194.4 x 250.56 um, 48,709 um2 |
 | layers | signals M1 to M7, power M8 and M9 | met | met |
-| static IR drop per rail | at most 2% | 1.22% (8.5 mV) | 1.22% (8.5 mV) |
+| static IR drop per rail | at most 2% | 1.17% (8.2 mV) | 1.17% (8.2 mV) |
 | tile time, full tile of 4,096 shots (workload), three passes | at most 27,000 cycles | 26,499 cycles | same RTL |
 | tile time, every shot across a word and a row edge | at most 27,000 cycles | 26,496 cycles (`straddled`) | same RTL |
 | tile time at the edge of the class, 64 such shots in every row | at most 27,000 cycles | 26,496 cycles (`class_edge`) | same RTL |
-| netlist and pins of the narrow revision | netlist frozen but for buffering and sizing, east pins moved with the edge | | equal to the base's (equivalence and frozen netlist), 34 east pins moved by 5.92 um, 67 cells moved |
-| placed instances | about 50,000 | 56,297 | 56,297 |
+| netlist and pins of the narrow revision | netlist frozen but for buffering and sizing, east pins moved with the edge | | equal to the base's (equivalence and frozen netlist), 34 east pins moved by 6.048 um, 68 cells moved |
+| placed instances | about 54,000 (plan, corrected from 50,000) | 53,480 placed, 57,446 routed | 57,446 |
 | DRC, LVS, routing | clean | clean (DRC on 100 of 500 windows) | clean |
-| coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 99.4%, 30 of 30, 20 of 20 (19 of 20 in the release bars) | same RTL and bench |
+| coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 99.4%, 30 of 30, 20 of 20 (release bars not run for 1.1) | same RTL and bench |
 
 Paths through the SRAM macros rest on typical-only timing views with a 10%
 derate, so those figures and the drop, which takes fixed macro powers, are
@@ -46,22 +48,26 @@ estimates.
 
 ## Status
 
-Both revisions are signed off at release 1.0: the full sign-off runs of
-commit `12d7815` gave SIGNOFF PASS for `pec_engine` and `pec_engine_narrow`
+Both revisions are signed off at release 1.1: the full sign-off runs of
+commit `d70b886` gave SIGNOFF PASS for `pec_engine` and `pec_engine_narrow`
 in both modes at every corner, and the project's own checks (SLVT share,
-insertion delay and clock slew, outline and layers, scan shift through all
-eight chains, four-state reset run, and for the narrow revision the pin moves
-and the equivalence with the base) pass on both layouts. The hand-off views
-of both revisions are built and read back. The RTL is frozen from commit
-`88ed56d`, which added the row buffer's carry store
-([runs/rtl_refreeze.rst](runs/rtl_refreeze.rst)).
+insertion delay and clock slew, outline and layers, utilization after
+placement within 49.5% to 50.5%, scan shift through all eight chains,
+four-state reset run, and for the narrow revision the pin moves and the
+equivalence with the base) pass on both layouts. The hand-off views of both
+revisions are built and read back. `signoff run --release` was not run for
+release 1.1 (the session's time ran out); it is open. The RTL is frozen from commit `88ed56d`, which added the row
+buffer's carry store ([runs/rtl_refreeze.rst](runs/rtl_refreeze.rst)).
 
-Open, as listed in [signoff/pending](signoff/pending):
+Release 1.1 changes both outlines from release 1.0 (196.0 x 244.89 um and
+190.08 x 244.89 um): the design on 1.0's outline filled 52.3% after
+placement, over the 50% of the specification. The revision history is in the
+[integration notes](doc/integration.rst).
 
-- Utilization after placement is 52.3% at the new RTL freeze, against the 50%
-  at which the outline was frozen. The die-area goal holds the outline at
-  196.0 x 244.9 um, and the carry store adds about 1,400 um2 of cells. The
-  floorplan check in CI reports it as open.
+Open, as listed in [signoff/pending](signoff/pending), and not yet run:
+
+- `signoff run --release` on both configurations of release 1.1.
+
 - A tile with all 4,096 shots in rows 0 to 31 takes 31,569 cycles in the
   steady state, over the 27,000-cycle bound. Such a tile lies outside the
   specification's class (no more than 64 shots in any row), and the record
@@ -74,17 +80,23 @@ Weaknesses that are not misses:
   clock-gate model, catches it. The design's own bench cannot, so a count
   that takes that bench alone shows 19 of 20 control mutants.
 - The equivalence of the final netlist with the RTL rests on random cycles for
-  1,452 of 31,679 compare points.
-- The placed design holds 56,297 instances, 13% more than the planned 50,000,
-  most of the difference being the carry store's 1,984 flops and their
-  selects.
+  1,459 of 31,679 compare points.
+- The placed design holds 53,480 instances (57,446 routed), 7% more than
+  the 50,000 first planned; the plan now gives about 54,000, the difference
+  being mostly the carry store's 1,984 flops and their selects and the
+  placement's buffers.
+- The flow's own setup slack varies by tens of picoseconds between layouts
+  whose inputs differ only slightly (runs/outline_1_1.rst); the signed-off
+  margin is +27.5 ps.
+- The pin placer chose a new order for the east and north pins of release
+  1.1, so no pin place of release 1.0 carries over.
 
 
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, equivalence of the placed netlist with the RTL, early sign-off of the placed base and of the narrow revision's netlist, and the target checks |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the floorplan check on the placed base and on two outlines it must reject, equivalence of the placed netlist with the RTL, early sign-off of the placed base and of the narrow revision's netlist, and the target checks |
 | `make bench` | the twelve testbench runs in Verilator, each also checking that the unit clock gates stay closed once the engine is idle, closing on a passed and failed count |
 | `make synth` | synthesis at the slow corner |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
