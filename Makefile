@@ -36,7 +36,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base clean
+.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base release release-base release-narrow clean
 
 synth: $(SYNTH_SUMMARY)
 
@@ -99,5 +99,16 @@ signoff:
 signoff-base: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full -j $(THREADS)
 
+# The release bars on both revisions, judged on the layouts, checks and views that `make signoff`
+# left in build/. Nothing is built here: a missing file fails its check. No item may be open.
+release:
+	$(MAKE) -k -j 2 release-base release-narrow
+
+release-base:
+	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/release/base -j $(THREADS)
+
+release-narrow:
+	signoff run $(NARROW_CONFIG) --release --out $(BUILD)/release/narrow -j $(THREADS)
+
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow views views_scratch bench ci signoff signoff_full checks) $(EQ_ROOT)
+	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow views views_scratch bench ci signoff signoff_full release checks) $(EQ_ROOT)
