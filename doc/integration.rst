@@ -21,7 +21,8 @@ Both revisions keep the module, LEF macro and Liberty cell name
 Unless a figure names another run, the figures below come from ``make
 signoff`` on a clean checkout of commit ``d70b886`` (run record "Release
 1.1"), which lays out both revisions, signs both off and runs the project's
-own checks on both. Both outlines changed from release 1.0 (see "Revision
+own checks on both; ``signoff run --release`` passed on both from the same
+build. Both outlines changed from release 1.0 (see "Revision
 history" at the end).
 
 Outline and pins
@@ -219,7 +220,8 @@ release     outline (w x h)         change
             250.56 um               carry store), at 50% utilization after
                                     placement; the floorplan was drawn again
                                     for the new outline (make signoff on a
-                                    clean checkout of ``d70b886``)
+                                    clean checkout of ``d70b886``, release
+                                    bars passed on the same build)
 =========== ======================= ==========================================
 
 From release 1.0 to 1.1 the base grew by 4.448 um in width and 5.67 um in

@@ -154,7 +154,7 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 57,446 cells, 52.23%
    * - release 1.1, both revisions from a clean checkout
      - ``d70b886``
-     - sign-off (PASS, both; release bars not run)
+     - sign-off (PASS, both); release bars (PASS, both, on the same build)
      - +27.5
      - 0
      - +9.1

@@ -54,15 +54,51 @@ the base's. ``make views`` built and read back the views of both revisions;
 the models agreed with flat timing within 3.0 ps on the base and 0.9 ps on
 the narrow revision (``compare.txt``).
 
-What was not run, failed or went unchecked
-------------------------------------------
+Release bars
+------------
 
-- ``signoff run --release`` was not run on either configuration for release
-  1.1: the session's time ran out before it could finish. Release 1.0's
-  release runs passed on the 1.0 layouts; their verdict does not carry over.
+``signoff run --release`` was then run on both configurations, each with its
+own output folder and seven threads, side by side, in the same checkout (moved
+to commit ``5f72519``, whose changes after ``d70b886`` touch only documents,
+the picture and the narrow early sign-off of CI) and on the layouts, checks
+and views that the clean ``make signoff`` of ``d70b886`` had left in
+``build/``. ``make release`` now holds the same two commands. Both gave
+SIGNOFF PASS, with no item open, in 47 and 50 minutes::
+
+    PASS  drc          3 of 3 items passed, 2780 s
+            note: the deck ran on 110 of the die's 546 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 2825 s
+            note: survivor 95 (control): rtl/pec_engine.sv:103: column_active stuck at 1 in 'column_active | core_reset', in the logic of u_column_gate.enable
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    PASS  frozen       7 of 7 items passed, 450 s
+            note: pins: frozen.except allows 34 changes
+    PASS  drc          3 of 3 items passed, 3002 s
+            note: the deck ran on 104 of the die's 520 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed, 3019 s
+            note: survivor 95 (control): rtl/pec_engine.sv:103: column_active stuck at 1 in 'column_active | core_reset', in the logic of u_column_gate.enable
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS pec_engine_narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Their figures are those of the ``make signoff`` run above (setup
++0.027455 ns, hold +0.009136 ns, 113.66 mW). The release bars count the
+design's bench alone for mutants, without the extra bench that watches the
+unit clocks, so the column filter's clock gate held open (mutant 95) survives
+there: 19 of 20 control mutants (95%, bar 70%) and 30 of 30 others, with
+lines at 100% and branches at 99.4%, on both configurations.
+
+What failed or went unchecked
+-----------------------------
+
+- Nothing failed. Mutant 95 survives the design's bench, which does not watch
+  the unit clocks; only the extra bench catches it.
 - The clustered tile (all shots in rows 0 to 31) takes 31,569 cycles and stays
   listed in the pending list.
-- The DRC deck ran on 110 of the die's 546 windows. The equivalence of the
-  final netlist with the RTL rests on random cycles for 1,459 of 31,679
-  compare points. Figures on paths through an SRAM macro rest on typical-only
-  timing views, and the drop on fixed macro powers, so both are estimates.
+- The DRC deck ran on 110 of the base's 546 windows and 104 of the narrow
+  revision's 520. The equivalence of the final netlist with the RTL rests on
+  random cycles for 1,459 of 31,679 compare points. Figures on paths through
+  an SRAM macro rest on typical-only timing views, and the drop on fixed macro
+  powers, so both are estimates.

@@ -13,12 +13,13 @@ SystemVerilog and laid out with a small Tcl flow driven by make.
 ## Targets and results
 
 Release 1.1. All figures come from `make signoff` on a clean checkout of
-commit `d70b886` ([runs/release_1_1.rst](runs/release_1_1.rst)), which laid
+commit `d70b886` (run record [Release 1.1](runs/release_1_1.rst)), which laid
 out both revisions, gave SIGNOFF PASS for both, and ran the project's own
-checks on both. The narrow revision (`pec_engine_narrow`) is the base with the
+checks on both; `signoff run --release` then passed on both from the same
+build, at commit `5f72519`. The narrow revision (`pec_engine_narrow`) is the base with the
 east strip of 3% removed by an ECO on the base's routed layout. Release 1.1
-sized both outlines again for the RTL freeze of `88ed56d`
-([runs/outline_1_1.rst](runs/outline_1_1.rst)).
+sized both outlines again for the RTL freeze of `88ed56d` (run record
+[Release 1.1: the outline of the current RTL freeze](runs/outline_1_1.rst)).
 
 | target | required | base | narrow |
 | --- | --- | --- | --- |
@@ -38,8 +39,8 @@ sized both outlines again for the RTL freeze of `88ed56d`
 | tile time at the edge of the class, 64 such shots in every row | at most 27,000 cycles | 26,496 cycles (`class_edge`) | same RTL |
 | netlist and pins of the narrow revision | netlist frozen but for buffering and sizing, east pins moved with the edge | | equal to the base's (equivalence and frozen netlist), 34 east pins moved by 6.048 um, 68 cells moved |
 | placed instances | about 54,000 (plan, corrected from 50,000) | 53,480 placed, 57,446 routed | 57,446 |
-| DRC, LVS, routing | clean | clean (DRC on 100 of 500 windows) | clean |
-| coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 99.4%, 30 of 30, 20 of 20 (release bars not run for 1.1) | same RTL and bench |
+| DRC, LVS, routing | clean | clean (DRC on 110 of 546 windows) | clean (DRC on 104 of 520 windows) |
+| coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 99.4%, 30 of 30, 20 of 20; at the release bars, which count the design's bench alone, 30 of 30 and 19 of 20 | same RTL and bench, same figures |
 
 Paths through the SRAM macros rest on typical-only timing views with a 10%
 derate, so those figures and the drop, which takes fixed macro powers, are
@@ -55,18 +56,18 @@ insertion delay and clock slew, outline and layers, utilization after
 placement within 49.5% to 50.5%, scan shift through all eight chains,
 four-state reset run, and for the narrow revision the pin moves and the
 equivalence with the base) pass on both layouts. The hand-off views of both
-revisions are built and read back. `signoff run --release` was not run for
-release 1.1 (the session's time ran out); it is open. The RTL is frozen from commit `88ed56d`, which added the row
-buffer's carry store ([runs/rtl_refreeze.rst](runs/rtl_refreeze.rst)).
+revisions are built and read back. `signoff run --release` (`make release`)
+then gave SIGNOFF PASS for both configurations, with nothing open, on the
+layouts of that run. The RTL is frozen from commit `88ed56d`, which added the
+row buffer's carry store (run record [RTL freeze with the carry
+store](runs/rtl_refreeze.rst)).
 
 Release 1.1 changes both outlines from release 1.0 (196.0 x 244.89 um and
 190.08 x 244.89 um): the design on 1.0's outline filled 52.3% after
 placement, over the 50% of the specification. The revision history is in the
 [integration notes](doc/integration.rst).
 
-Open, as listed in [signoff/pending](signoff/pending), and not yet run:
-
-- `signoff run --release` on both configurations of release 1.1.
+Open, as listed in the [pending list](signoff/pending):
 
 - A tile with all 4,096 shots in rows 0 to 31 takes 31,569 cycles in the
   steady state, over the 27,000-cycle bound. Such a tile lies outside the
@@ -75,10 +76,11 @@ Open, as listed in [signoff/pending](signoff/pending), and not yet run:
 
 Weaknesses that are not misses:
 
-- The column filter's clock gate held open changes only clock activity. The
-  extra sign-off bench, which watches the unit clocks through the project's
-  clock-gate model, catches it. The design's own bench cannot, so a count
-  that takes that bench alone shows 19 of 20 control mutants.
+- The column filter's clock gate held open (mutant 95) changes only clock
+  activity. The extra sign-off bench, which watches the unit clocks through
+  the project's clock-gate model, catches it. The design's own bench does not
+  watch the unit clocks, so the release bars, which count that bench alone,
+  show 19 of 20 control mutants (bar 70%).
 - The equivalence of the final netlist with the RTL rests on random cycles for
   1,459 of 31,679 compare points.
 - The placed design holds 53,480 instances (57,446 routed), 7% more than
@@ -86,8 +88,11 @@ Weaknesses that are not misses:
   being mostly the carry store's 1,984 flops and their selects and the
   placement's buffers.
 - The flow's own setup slack varies by tens of picoseconds between layouts
-  whose inputs differ only slightly (runs/outline_1_1.rst); the signed-off
+  whose inputs differ only slightly (run record [Release 1.1: the outline of
+  the current RTL freeze](runs/outline_1_1.rst)); the signed-off
   margin is +27.5 ps.
+- The DRC deck ran on 110 of the base's 546 windows (104 of 520 on the narrow
+  revision); other windows were not checked.
 - The pin placer chose a new order for the east and north pins of release
   1.1, so no pin place of release 1.0 carries over.
 
@@ -105,12 +110,13 @@ Weaknesses that are not misses:
 | `make checks`, `make narrow-checks` | the project's own target checks on the latest base layout and on the narrow layout |
 | `make views` | the hand-off views of both revisions in `build/views/<revision>/`, read back and compared with flat timing |
 | `make signoff` | both revisions from a clean checkout to GDS, the full sign-off of both, the target checks, the narrow equivalence with the base and the views |
+| `make release` | `signoff run --release` on both revisions, on what `make signoff` left in `build/`; it builds nothing |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
 
 The tools the project needs are the machine's `signoff` command (the
 project's sign-off), the synthesis, place-and-route, simulation and
-equivalence tools described in [tools/README.rst](tools/README.rst), OpenROAD
+equivalence tools described in the [tools notes](tools/README.rst), OpenROAD
 and Verilator, Yosys, KLayout and Python 3 with pytest. `.ci/run` installs the
 Debian and Python packages it uses.
 
