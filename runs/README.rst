@@ -170,4 +170,6 @@ the base layout), ``throughput_model.rst`` (the attempts on straddled tiles
 and the carry store), ``rtl_refreeze.rst`` (the RTL frozen again with the
 carry store, and its sign-off), ``release.rst`` (release 1.0),
 ``outline_1_1.rst`` (the outline of the current RTL freeze and its floorplan)
-and ``release_1_1.rst`` (release 1.1).
+``release_1_1.rst`` (release 1.1) and ``power_breakdown_1_1.rst`` (the
+power of release 1.1 split by group, unit, clock tree part and macro, before
+release 1.2's recovery).
