@@ -245,3 +245,66 @@ reviewed from the requirements and the specification alone.
        alignment).
      - ``clustered`` (``clustered_cycles``), the throughput model's class
        cases
+
+Fourth review
+-------------
+
+Release 1.2 clocks each macro clock pin through an access gate of its own,
+opened by that port's enable, because the macro views charge every clock edge
+(run record "Power breakdown of release 1.1"). The change to the three macro
+wrappers and the clock tree stage was reviewed by reading the RTL, the macro
+models, the specification and the layout of a trial run, before the RTL was
+frozen again. No cycle was found in which a gated macro behaves differently
+from an ungated one: every enable comes from a register on ``clk`` or on an
+open unit clock, read data is used only in the cycle after an enabled read,
+and no port reads and writes the same word in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - The synthesized ``ICGx1`` access gate drives the 25 fF macro clock pin
+       in 150 ps with a 310 ps slew, beyond the macro view's 227 ps table. The
+       macro pins arrive at 405 to 442 ps against 249 to 290 ps at the
+       flops, and hold repair doubles its buffers.
+     - high
+     - The clock tree stage sizes every access gate to ``ICGx4``, places it
+       at its macro pin and hangs it on the parent net of the nearest leaf,
+       in the place of a leaf buffer.
+     - The project's clock check (insertion at most 350 ps to every macro
+       pin, clock slew), sign-off ``clocks`` and ``slack``
+   * - 23
+     - The clock tree stage of release 1.1 hangs every macro clock pin on a
+       buffer of its own from the register tree, so with the new RTL alone it
+       bypasses each access gate and leaves it unloaded. The equivalence
+       checks of the synthesized and placed netlists run before that stage.
+     - high
+     - The tree stage takes the access gates, not the pins, off the clock net
+       and stops when a macro clock pin has no gate of its own. It is changed
+       in the same commit as the RTL.
+     - Sign-off ``equiv`` and ``rtl`` on the final netlist, ``power`` (the
+       goal on ``power_mw``)
+   * - 24
+     - The row buffer's read-add-write loop (``rclk`` to ``rdata_out`` to
+       ``wdata_in``) now launches at the read gate and is captured at the
+       write gate, whose clocks part at the leaf's parent net.
+     - medium
+     - Both gates of a macro hang on the same parent net. The loop is signed
+       off with the rest.
+     - Sign-off ``slack`` at SS
+   * - 25
+     - An access gate held open, opened by another port's enable, or with its
+       test enable high changes no output of the block, so the design's bench
+       cannot see it. The bench's idle window sees only a gate held open.
+     - medium
+     - A unit testbench of the three wrappers compares read data with an
+       ungated copy of each macro model and counts the pulses at every macro
+       clock pin against the port's enable, cycle by cycle.
+     - Macro wrapper unit testbench (``tests/unit/macros``, ten faults), run
+       in CI

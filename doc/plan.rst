@@ -320,8 +320,13 @@ address, direction and data held stable while the request is high and the read
 data held while the acknowledge is high.
 
 The intake, rasterizer, row filter, column filter, updater and output each
-have an ``ICGx1`` clock gate with its test enable on ``scan_en``. The macros'
-clocks are not gated. In test, ``scan_mode`` bypasses both reset synchronizers.
+have an ``ICGx1`` clock gate with its test enable on ``scan_en``. Each macro
+clock pin has an access gate of its own, opened by that port's enable (``clk``
+of the 2048x39 memories by the enable, ``rclk`` and ``wclk`` of the register
+files by the read and the write), because the macro views charge 1.345 pJ at
+every edge of a clock pin whether the port is enabled or not. The access gates
+have their test enable tied low, since no macro is on a scan chain. In test,
+``scan_mode`` bypasses both reset synchronizers.
 Every flop except synchronizer stages is on a scan chain. Chains 0 to 6 hold
 the ``clk`` flops, balanced and stitched by location, and chain 7 holds the
 ``reg_clk`` flops.
@@ -463,10 +468,13 @@ Clock tree
 ----------
 
 ``clk`` enters at the middle of the south edge into the south band. The tree
-is built with the clock wires estimated on M5 and a bound on skew. The macros'
-clock pins are taken off the clock net before the tree is built and each hangs
-from its own buffer on the leaf net nearest to it, because the tree builder
-otherwise puts every macro on one macro tree that arrives far from the flops.
+is built with the clock wires estimated on M5 and a bound on skew. The access
+gates of the macro clock pins are taken off the clock net before the tree is
+built, because the tree builder otherwise puts every macro on one macro tree
+that arrives far from the flops. Each gate is then placed at its macro pin,
+sized to ``ICGx4`` (the synthesized ``ICGx1`` took 150 ps and a 310 ps slew to
+drive the 25 fF pin) and hung on the parent net of the leaf nearest to it, so
+that the gate takes the place of a leaf buffer.
 Insertion delay is at most 350 ps at the slow corner to every flop and macro
 clock pin. On release 1.1's base (commit ``7d3064f``, the project's clock
 check) the range is 222.1 to 250.9 ps at SS, with 28.7 ps of skew.

@@ -6,22 +6,54 @@ source [file join $flow_dir scan.tcl]
 
 set block [ord::get_db_block]
 
+# the clock gate that drives a macro clock pin alone, if there is one
+proc macro_access_gate {iterm} {
+  set net [$iterm getNet]
+  set gate ""
+  set loads 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      if {[regexp {^ICG} [[[$other getInst] getMaster] getName]]} {
+        set gate [$other getInst]
+      }
+    } elseif {[[$other getMTerm] getSigType] ni {POWER GROUND}} {
+      incr loads
+    }
+  }
+  if {$loads != 1} {
+    return ""
+  }
+  return $gate
+}
+
 # The tree builder gives macro clock pins a tree of their own, which arrives well before the
-# flops. Take them off before the tree is built and hang them on the register tree afterwards.
-set macro_clocks {}
+# flops. Take each pin's access gate off the clock net before the tree is built and hang it
+# on the register tree afterwards.
+set gate_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach pin $MACRO_CLOCK_PINS {
     set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend macro_clocks $iterm [clock_source $iterm]
-      $iterm disconnect
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
     }
+    set gate [macro_access_gate $iterm]
+    if {$gate eq ""} {
+      error "cts: [$inst getName]/$pin has no access gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    set source [clock_source $gate_clock]
+    if {[lindex $source 1]} {
+      error "cts: access gate [$gate getName] lies behind a unit clock gate"
+    }
+    [$iterm getNet] setSigType CLOCK
+    lappend gate_clocks $gate_clock $source $iterm
+    $gate_clock disconnect
   }
 }
-puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off the clock nets"
+puts "cts: [expr {[llength $gate_clocks] / 3}] macro access gates taken off the clock nets"
 
 # tree on the registers
 set_wire_rc -clock -layer $CTS_WIRE_LAYER
@@ -44,20 +76,8 @@ foreach inst [$block getInsts] {
   dict lappend leaves $clock [list [$clock_pin getNet] $x $y]
 }
 
-# Each macro gets a buffer of its own on the parent net of the nearest ungated leaf. Its clock
-# pins load 25 fF each, which would delay a shared leaf, and the extra stage keeps the macro
-# level with the flops on that leaf.
-set macro_pins {}
-foreach {iterm source} $macro_clocks {
-  dict lappend macro_pins [$iterm getInst] [list $iterm [lindex $source 0]]
-}
-set buffer_master [[ord::get_db] findMaster $MACRO_CLOCK_BUFFER]
-set index 0
-dict for {macro pins} $macro_pins {
-  lassign [lindex $pins 0] first_pin clock
-  set box [$first_pin getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+# parent net of the ungated leaf of a clock nearest to a point
+proc leaf_parent {leaves clock pin_x pin_y} {
   set best ""
   set best_distance 0
   foreach leaf [dict get $leaves $clock] {
@@ -77,18 +97,28 @@ dict for {macro pins} $macro_pins {
       }
     }
   }
-  set buffer [odb::dbInst_create $block $buffer_master "macro_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "macro_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [lindex $pin 0] connect $net
-  }
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "cts: [$macro getName] on macro_clock_buffer_$index from [$parent getName]"
-  incr index
+  return $parent
+}
+
+# centre of a pin's shape
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each access gate sits at its macro pin on the parent net of the nearest ungated leaf, and is
+# sized up to drive the pin, so that it takes the place of a leaf buffer.
+set gate_master [[ord::get_db] findMaster $MACRO_ACCESS_GATE]
+foreach {gate_clock source macro_pin} $gate_clocks {
+  set gate [$gate_clock getInst]
+  $gate swapMaster $gate_master
+  set gate_clock [$gate findITerm CLK]
+  lassign [pin_centre $macro_pin] pin_x pin_y
+  set parent [leaf_parent $leaves [lindex $source 0] $pin_x $pin_y]
+  $gate_clock connect $parent
+  $gate setLocation $pin_x $pin_y
+  $gate setPlacementStatus PLACED
+  puts "cts: [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName] behind [$gate getName] from [$parent getName]"
 }
 
 # Port budgets count from the mean arrival at the registers once the tree stands.

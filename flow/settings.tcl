@@ -194,7 +194,8 @@ set CTS_BUF_LIST {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set CTS_ROOT_BUF BUFx24_ASAP7_75t_SL
 set CTS_WIRE_LAYER M5
 set MACRO_CLOCK_PINS {clk rclk wclk}
-set MACRO_CLOCK_BUFFER BUFx12f_ASAP7_75t_SL
+# An access gate drives a 25 fF macro clock pin, which the synthesized x1 gate takes 150 ps over.
+set MACRO_ACCESS_GATE ICGx4_ASAP7_75t_SL
 set CTS_MAX_SKEW 40
 set CTS_ARGS {}
 set CTS_INSERTION_MAX 350

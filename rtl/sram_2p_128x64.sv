@@ -11,12 +11,31 @@ module sram_2p_128x64 (
   input  logic [63:0] wmask
 );
 
+  // Each clock pin of the macro draws its energy at every edge, access or not,
+  // so each port is clocked only in the cycles that access it.
+  logic read_clk;
+  logic write_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (1'b0),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
+    .rclk      (read_clk),
     .ren_in    (read),
     .raddr_in  (raddr),
     .rdata_out (rdata),
-    .wclk      (clk),
+    .wclk      (write_clk),
     .wen_in    (write),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
