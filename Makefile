@@ -11,7 +11,7 @@ BUILD := build
 THREADS := 6
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-model ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks
+CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
@@ -83,6 +83,11 @@ ci-checks: place
 ci-model:
 	@echo "ci: reference model and generated cases"
 	python3 -m pytest -q -p no:cacheprovider model/test_model.py
+
+ci-macros:
+	@echo "ci: macro wrapper testbench and its faults"
+	tests/unit/macros/run.sh tests
+	tests/unit/macros/run.sh faults
 
 # Both revisions are laid out first, the narrow one as an ECO on the base, then signed off side by side.
 # The project's own checks cover the targets that the sign-off command does not measure, and the
