@@ -73,3 +73,9 @@ reason = "held stable while the request is high; the core reads them only after 
 scheme = "qualified"
 from = ["u_reg_file.xfer_rdata"]
 reason = "held stable while the acknowledge is high; the front end reads it only after its synchronized acknowledge"
+
+# power on the workload run: release 1.1's 113.66 mW less 10% of the 84.7 mW that the
+# instances draw (the 29.0 mW of fixed macro power stays)
+[[goal]]
+figure = "power_mw"
+max = 105.2

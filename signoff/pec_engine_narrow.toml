@@ -90,3 +90,9 @@ max = 48716.7
 [[goal]]
 figure = "utilisation_pct"
 max = 56
+
+# power on the workload run: release 1.1's 113.66 mW less 10% of the 84.7 mW that the
+# instances draw (the 29.0 mW of fixed macro power stays)
+[[goal]]
+figure = "power_mw"
+max = 105.2
