@@ -287,12 +287,13 @@ def main():
         wire = float(net["wire_ff"])
         loads = {k: float(net[f"{k}_ff"]) for k in ("flop", "macro", "gate", "buffer", "other")}
         pin_sum = sum(loads.values())
-        driver = by_name.get(net["driver"])
+        driver_name = net["driver"].replace("\\", "")
+        driver = by_name.get(driver_name)
         if driver is None:
             if net["driver_cell"] != "port":
                 fail(f"clock driver {net['driver']} has no power row")
             continue
-        drivers.add(net["driver"])
+        drivers.add(driver_name)
         switching = driver[3]
         capacity = wire + pin_sum
         if capacity <= 0:
