@@ -9,8 +9,8 @@ revisions with the same netlist, pins and timing intent:
 ================== ===================== =====================================
 revision           outline (w x h)       status
 ================== ===================== =====================================
-pec_engine         200.448 x 250.56 um   signed off, release 1.1
-pec_engine_narrow  194.4 x 250.56 um     signed off, release 1.1, the base
+pec_engine         200.448 x 250.56 um   signed off, release 1.2
+pec_engine_narrow  194.4 x 250.56 um     signed off, release 1.2, the base
                                          with the east strip of 6.048 um
                                          removed by an ECO
 ================== ===================== =====================================
@@ -19,11 +19,11 @@ Both revisions keep the module, LEF macro and Liberty cell name
 ``pec_engine``. A chip that uses both must rename one of them in every view.
 
 Unless a figure names another run, the figures below come from ``make
-signoff`` on a clean checkout of commit ``d70b886`` (run record "Release
-1.1"), which lays out both revisions, signs both off and runs the project's
+signoff`` on a clean checkout of commit ``2a84fd7`` (run record "Release
+1.2"), which lays out both revisions, signs both off and runs the project's
 own checks on both; ``signoff run --release`` passed on both from the same
-build. Both outlines changed from release 1.0 (see "Revision
-history" at the end).
+build. Release 1.2 gates the macro clocks, which moved 94 pins along their
+edges (see "Revision history" at the end).
 
 Outline and pins
 ----------------
@@ -75,18 +75,17 @@ assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output to drive 10 fF.
 ============================== ============== ============== ===============
 figure (func mode)             clk, SS        clk, FF        reg_clk, SS / FF
 ============================== ============== ============== ===============
-insertion delay, own check     222.1 to       140.1 to       93.3 to 96.7 /
-                               250.9 ps       161.8 ps       59.4 to 61.4 ps
-skew, own check                28.7 ps        21.7 ps        3.4 / 1.9 ps
-mean arrival, sign-off         238.0 ps       152.5 ps       97.8 / 62.1 ps
+insertion delay, own check     230.4 to       148.8 to       90.6 to 91.7 /
+                               280.6 ps       176.6 ps       57.1 to 58.3 ps
+skew, own check                50.3 ps        27.9 ps        1.1 / 1.2 ps
+mean arrival, sign-off         239.6 ps       154.3 ps       92.4 / 58.5 ps
 ============================== ============== ============== ===============
 
-The narrow revision gives the same figures but at FF, where its ``clk``
-insertion delay is 139.6 to 161.8 ps (skew 22.1 ps): the ECO moved no clock
-buffer, but the 68 cells that it moved inside the new edge, the output unit's
-flops, got new clock wires. The clock check reaches 9,989 sinks of ``clk`` (22
-of them macro clock pins) and 63 of ``reg_clk``. The insertion delay of a sink
-with the late derate reaches 270.0 ps at SS.
+The narrow revision gives the same figures at both corners: the ECO moved no
+clock buffer and no access gate. The clock check reaches 9,989 sinks of ``clk`` (22 of them
+macro clock pins) and 63 of ``reg_clk``. The latest sinks are the macro clock
+pins of the column filter's first lines, each behind its access gate; with the
+late derate they reach 299.9 ps at SS.
 
 The stream ports are budgeted against the mean clock arrival at the block's
 registers, at every corner. An input delay of 450 ps (west) means that the
@@ -94,7 +93,7 @@ word reaches the pin at most 450 ps after the clock edge has reached the
 block's registers on average. An output delay of 400 ps (east) means that the
 formatter needs the word 400 ps before the next such edge. Measured from the
 edge at the ``clk`` pin, the west input may therefore arrive 450 ps plus the
-mean arrival after the edge (688 ps at SS), and your top-level budget must
+mean arrival after the edge (690 ps at SS), and your top-level budget must
 include that arrival. The register port has 5.0 ns each way against
 ``reg_clk`` in the same way.
 
@@ -120,17 +119,43 @@ fakeregfile_64x64    2      1.5 mW
 ==================== ====== =========
 
 The macros thus add 29.0 mW. The sign-off power figure of the whole block is
-113.7 mW in both revisions.
+79.8 mW in both revisions, at TT on the workload run (a full tile at 1 GHz,
+114.7 us), against 113.7 mW in release 1.1. Release 1.2 clocks each macro
+clock pin through an access gate of its own, opened by that port's enable,
+because the macro views charge every clock edge whether the port is enabled
+or not.
+
+==================================== ========= ============================
+share                                power     note
+==================================== ========= ============================
+macro views                          26.8 mW   25.1 mW of it clock-pin
+                                               energy, mostly the
+                                               column-filter lines, which
+                                               read in 92% of the cycles
+fixed macro power                    29.0 mW   the table above
+flops (group sequential)             13.3 mW   10,030 flops
+clock tree and gates (group clock)   5.8 mW    591 buffers, 28 gates
+combinational logic                  4.8 mW
+leakage, included above              1.8 mW
+==================================== ========= ============================
+
+By unit, with its macros, the column filter takes 19.8 mW, the row buffer
+6.6 mW, the shot store 5.4 mW, the exposure window 4.0 mW, the updater 3.7 mW
+and the row filter 3.0 mW (run record "Release 1.2"). The unit clock gates of
+the raster, row, column and updater units pass 92% of the clock pulses on the
+workload, the intake's 54% and the output's 19%. The activity comes from a
+run without cell delays, so glitch power is left out, and the macro figures
+rest on the macro views and the fixed powers, so the figure is an estimate.
 
 The block is held to 2% static drop on each rail, measured from its own M9 pin
-shapes, each held ideal. The base measured 1.17% (8.2 mV) on ``VDD`` and
-1.16% on ``VSS``, and the narrow revision 1.17% on both, with 18 ``VSS``
-straps instead of 19 because the east-most one would cross its core edge. At
-the chip the top level's drop to those shapes comes on top of the block's, so
-the two levels must share the chip's budget. Size the top-level grid so that
-its own drop at the block's M9 pins stays within the chip's budget less
-1.17%. Where the chip holds the whole path to 2%, that leaves 0.83% (5.8 mV)
-to the top level. Feed every strap, because the block's figure assumes that
+shapes, each held ideal. The base measured 0.86% (6.0 mV) on ``VDD`` and
+0.81% on ``VSS``, and the narrow revision the same, with 18 ``VSS`` straps
+instead of 19 because the east-most one would cross its core edge. At the
+chip the top level's drop to those shapes comes on top of the block's, so the
+two levels must share the chip's budget. Size the top-level grid so that its
+own drop at the block's M9 pins stays within the chip's budget less 0.86%.
+Where the chip holds the whole path to 2%, that leaves 1.14% (8.0 mV) to the
+top level. Feed every strap, because the block's figure assumes that
 all of them are supplied.
 
 Views
@@ -192,8 +217,8 @@ netlist, SPEF and shift SDC. Note these points when you use the models:
 LEF, both models, the netlist, the mode's SDC and the SPEF. It fails on a read
 error, a constraint gap or a pin that the netlist, the abstract and the models
 do not agree on. It then compares each model's port arcs with flat timing of
-the routed block at the same corner. Every port group agreed within 3.0 ps on
-the base and within 0.9 ps on the narrow revision (``compare.txt``).
+the routed block at the same corner. Every port group agreed within 2.3 ps on
+the base and within 0.7 ps on the narrow revision (``compare.txt``).
 
 SRAM timing
 -----------
@@ -222,7 +247,15 @@ release     outline (w x h)         change
                                     for the new outline (make signoff on a
                                     clean checkout of ``d70b886``, release
                                     bars passed on the same build)
+1.2         as 1.1                  power recovery: each macro clock pin
+                                    clocked through an access gate of its
+                                    own, 79.8 mW instead of 113.7 mW; RTL
+                                    frozen again at ``7810fb7`` (make signoff
+                                    on a clean checkout of ``2a84fd7``,
+                                    release bars passed on the same build)
 =========== ======================= ==========================================
+
+Release 1.1 stays buildable from commit ``d70b886``.
 
 From release 1.0 to 1.1 the base grew by 4.448 um in width and 5.67 um in
 height (47,998 to 50,224 um2 of die), and the narrow revision by 4.32 um in
@@ -239,3 +272,16 @@ floorplan. Take every place from
 compare the pin tables of the two releases' base layouts.
 The scan chain outputs now carry an output budget in func mode instead of a
 constant (section "Clocks and timing").
+
+From release 1.1 to 1.2 the outlines, pin edges, pin layers and the ports'
+function are the same. The pin placer, which runs on the new netlist, put 94
+of the 198 pins in a new order along their own spans, on both revisions alike:
+33 of the 34 dose output pins on the east edge (``dose_out_data``, ``dose_out_valid``
+and ``dose_out_ready``, by 0.1 to 2.8 um), 58 register port pins on the north
+edge (``reg_addr``, ``reg_wdata``, ``reg_rdata``, ``reg_req``,
+``reg_ack``, ``reg_write`` and ``reg_rst_n``, by 0.1 to 5.3 um), and
+``scan_en``, ``scan_in[7]`` and ``scan_out[7]`` on the north edge (2.5, 0.9
+and 5.0 um). The other 104 pins, the shot input, ``clk``, ``rst_n``,
+``reg_clk`` and the other scan pins among them, kept their places. Take every
+place from ``pins.csv`` of release 1.2. The figures compare the pin tables of
+the two releases' layouts.

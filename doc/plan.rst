@@ -476,5 +476,6 @@ sized to ``ICGx4`` (the synthesized ``ICGx1`` took 150 ps and a 310 ps slew to
 drive the 25 fF pin) and hung on the parent net of the leaf nearest to it, so
 that the gate takes the place of a leaf buffer.
 Insertion delay is at most 350 ps at the slow corner to every flop and macro
-clock pin. On release 1.1's base (commit ``7d3064f``, the project's clock
-check) the range is 222.1 to 250.9 ps at SS, with 28.7 ps of skew.
+clock pin. On release 1.2's base (commit ``2a84fd7``, the project's clock
+check) the range is 230.4 to 280.6 ps at SS, with 50.3 ps of skew; the latest
+sinks are macro clock pins behind their access gates.

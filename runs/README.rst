@@ -161,6 +161,51 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 0
      - 0
      - 57,446 cells, 50.64% and 52.23%
+   * - macro access gates, trial: pins still on the tree's own buffers
+     - ``7810fb7`` (RTL alone)
+     - layout
+     - +32.2 (flow)
+     - 0
+     - +9.1 (flow)
+     - 0
+     - 0
+     - 57,820 cells, 50.75%, gates bypassed
+   * - macro access gates, trial: synthesized ICGx1 on the pins
+     - ``7810fb7`` (tree stage without sizing)
+     - clock tree
+     - +3.4 (flow)
+     - 0
+     - +1.0 (flow)
+     - n/a
+     - n/a
+     - 59,289 cells, 51.10%, insertion 444 ps
+   * - macro access gates, ICGx4 at each pin
+     - ``7810fb7``
+     - layout, power check 79.8 mW
+     - +30.2 (flow)
+     - 0
+     - +8.5 (flow)
+     - 0
+     - 0
+     - 58,235 cells, 50.78%
+   * - release 1.2, first clean make signoff
+     - ``197e93a``
+     - sign-off (FAIL: record, power 79.8 mW against the recorded 113.7 mW)
+     - +38.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 58,235 cells, 50.78% and 52.37%
+   * - release 1.2, both revisions from a clean checkout
+     - ``2a84fd7``
+     - sign-off (PASS, both); release bars (PASS, both, on the same build)
+     - +38.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 58,235 cells, 50.78% and 52.37%, 79.8 mW
 
 Records: ``synth_first.rst`` (threshold-voltage mix and worst paths),
 ``signoff_first.rst`` (the first full sign-off, failures by class),
@@ -170,6 +215,7 @@ the base layout), ``throughput_model.rst`` (the attempts on straddled tiles
 and the carry store), ``rtl_refreeze.rst`` (the RTL frozen again with the
 carry store, and its sign-off), ``release.rst`` (release 1.0),
 ``outline_1_1.rst`` (the outline of the current RTL freeze and its floorplan)
-``release_1_1.rst`` (release 1.1) and ``power_breakdown_1_1.rst`` (the
+``release_1_1.rst`` (release 1.1), ``power_breakdown_1_1.rst`` (the
 power of release 1.1 split by group, unit, clock tree part and macro, before
-release 1.2's recovery).
+release 1.2's recovery) and ``release_1_2.rst`` (release 1.2, the macro access
+gates).

@@ -12,33 +12,37 @@ SystemVerilog and laid out with a small Tcl flow driven by make.
 
 ## Targets and results
 
-Release 1.1. All figures come from `make signoff` on a clean checkout of
-commit `d70b886` (run record [Release 1.1](runs/release_1_1.rst)), which laid
+Release 1.2. All figures come from `make signoff` on a clean checkout of
+commit `2a84fd7` (run record [Release 1.2](runs/release_1_2.rst)), which laid
 out both revisions, gave SIGNOFF PASS for both, and ran the project's own
 checks on both; `signoff run --release` then passed on both from the same
-build, at commit `5f72519`. The narrow revision (`pec_engine_narrow`) is the base with the
-east strip of 3% removed by an ECO on the base's routed layout. Release 1.1
-sized both outlines again for the RTL freeze of `88ed56d` (run record
-[Release 1.1: the outline of the current RTL freeze](runs/outline_1_1.rst)).
+build and commit. The narrow revision (`pec_engine_narrow`) is the
+base with the east strip of 3% removed by an ECO on the base's routed layout.
+Release 1.2 clocks each macro clock pin only in the cycles that access it,
+which took the power from 113.7 mW to 79.8 mW (run record [Power breakdown of
+release 1.1](runs/power_breakdown_1_1.rst)). The outlines are those of
+release 1.1 (run record [Release 1.1: the outline of the current RTL
+freeze](runs/outline_1_1.rst)).
 
 | target | required | base | narrow |
 | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +27.5 ps (worst mode and corner) | +27.5 ps |
-| hold at FF, 8 ps uncertainty | no negative slack | +9.1 ps | +9.1 ps |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +38.4 ps (worst mode and corner) | +38.6 ps |
+| hold at FF, 8 ps uncertainty | no negative slack | +8.6 ps | +8.6 ps |
 | register clock, scan shift | 100 MHz | met in both modes | met in both modes |
 | shot input / dose output port budgets | 450 ps / 400 ps | met, referred to the mean clock arrival | met |
-| insertion delay to every flop and macro clock pin, SS | at most 350 ps | 250.9 ps (own check), skew 28.7 ps | 250.9 ps, skew 28.7 ps |
-| SLVT share of cells | at most 35% | 12.1% | 12.1% |
-| utilization after placement at RTL freeze | 50% (49.5% to 50.5% in the floorplan check) | 49.88% | |
-| utilization routed | base at most 54%, narrow at most 56% | 50.64% | 52.23% |
+| insertion delay to every flop and macro clock pin, SS | at most 350 ps | 280.6 ps (own check), skew 50.3 ps | 280.6 ps, skew 50.3 ps |
+| SLVT share of cells | at most 35% | 13.2% | 13.2% |
+| utilization after placement at RTL freeze | 50% (49.5% to 50.5% in the floorplan check) | 49.99% | |
+| utilization routed | base at most 54%, narrow at most 56% | 50.78% | 52.37% |
 | outline | height 1.25 x width, die area at most 50,400 um2 | 200.448 x 250.56 um, 50,224 um2 | 194.4 x 250.56 um, 48,709 um2 |
 | layers | signals M1 to M7, power M8 and M9 | met | met |
-| static IR drop per rail | at most 2% | 1.17% (8.2 mV) | 1.17% (8.2 mV) |
+| static IR drop per rail | at most 2% | 0.86% (6.0 mV) | 0.86% (6.0 mV) |
+| power on the workload run, TT, with 29.0 mW of fixed macro power | goal at most 105.2 mW (release 1.1's 113.66 mW less 10% of its 84.7 mW of instances) | 79.8 mW | 79.8 mW |
 | tile time, full tile of 4,096 shots (workload), three passes | at most 27,000 cycles | 26,499 cycles | same RTL |
 | tile time, every shot across a word and a row edge | at most 27,000 cycles | 26,496 cycles (`straddled`) | same RTL |
 | tile time at the edge of the class, 64 such shots in every row | at most 27,000 cycles | 26,496 cycles (`class_edge`) | same RTL |
 | netlist and pins of the narrow revision | netlist frozen but for buffering and sizing, east pins moved with the edge | | equal to the base's (equivalence and frozen netlist), 34 east pins moved by 6.048 um, 68 cells moved |
-| placed instances | about 54,000 (plan, corrected from 50,000) | 53,480 placed, 57,446 routed | 57,446 |
+| placed instances | about 54,000 (plan, corrected from 50,000) | 53,918 placed, 58,235 routed | 58,235 |
 | DRC, LVS, routing | clean | clean (DRC on 110 of 546 windows) | clean (DRC on 104 of 520 windows) |
 | coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100%, 99.4%, 30 of 30, 20 of 20; at the release bars, which count the design's bench alone, 30 of 30 and 19 of 20 | same RTL and bench, same figures |
 
@@ -49,8 +53,8 @@ estimates.
 
 ## Status
 
-Both revisions are signed off at release 1.1: the full sign-off runs of
-commit `d70b886` gave SIGNOFF PASS for `pec_engine` and `pec_engine_narrow`
+Both revisions are signed off at release 1.2: the full sign-off runs of
+commit `2a84fd7` gave SIGNOFF PASS for `pec_engine` and `pec_engine_narrow`
 in both modes at every corner, and the project's own checks (SLVT share,
 insertion delay and clock slew, outline and layers, utilization after
 placement within 49.5% to 50.5%, scan shift through all eight chains,
@@ -58,9 +62,11 @@ four-state reset run, and for the narrow revision the pin moves and the
 equivalence with the base) pass on both layouts. The hand-off views of both
 revisions are built and read back. `signoff run --release` (`make release`)
 then gave SIGNOFF PASS for both configurations, with nothing open, on the
-layouts of that run. The RTL is frozen from commit `88ed56d`, which added the
-row buffer's carry store (run record [RTL freeze with the carry
-store](runs/rtl_refreeze.rst)).
+layouts of that run. The RTL is frozen from commit `7810fb7`, which gave each
+macro clock pin an access gate of its own ([design review](doc/design_review.rst),
+fourth review); the freeze before it, `88ed56d`, added the row buffer's carry
+store (run record [RTL freeze with the carry store](runs/rtl_refreeze.rst)).
+Release 1.1 stays buildable from commit `d70b886`.
 
 Release 1.1 changes both outlines from release 1.0 (196.0 x 244.89 um and
 190.08 x 244.89 um): the design on 1.0's outline filled 52.3% after
@@ -81,27 +87,38 @@ Weaknesses that are not misses:
   the project's clock-gate model, catches it. The design's own bench does not
   watch the unit clocks, so the release bars, which count that bench alone,
   show 19 of 20 control mutants (bar 70%).
+- A macro access gate held open, or opened by another port's enable, changes
+  no output of the block, so the design's bench cannot see it; the macro
+  wrapper unit testbench in CI catches each such fault by counting the pulses
+  at every macro clock pin ([design review](doc/design_review.rst), row 25).
 - The equivalence of the final netlist with the RTL rests on random cycles for
-  1,459 of 31,679 compare points.
-- The placed design holds 53,480 instances (57,446 routed), 7% more than
+  1,449 of 31,701 compare points.
+- The placed design holds 53,918 instances (58,235 routed), 8% more than
   the 50,000 first planned; the plan now gives about 54,000, the difference
   being mostly the carry store's 1,984 flops and their selects and the
   placement's buffers.
+- The power figure rests on a workload run without cell delays (no glitch
+  power) and on the macro views' clock-pin energy and the fixed macro powers
+  of the sign-off configuration, so it is an estimate. After release 1.2 the
+  macro clock pins still take 25.1 mW, mostly in the column-filter lines,
+  which read in 92.4% of the cycles.
 - The flow's own setup slack varies by tens of picoseconds between layouts
   whose inputs differ only slightly (run record [Release 1.1: the outline of
   the current RTL freeze](runs/outline_1_1.rst)); the signed-off
-  margin is +27.5 ps.
+  margin is +38.4 ps.
 - The DRC deck ran on 110 of the base's 546 windows (104 of 520 on the narrow
   revision); other windows were not checked.
-- The pin placer chose a new order for the east and north pins of release
-  1.1, so no pin place of release 1.0 carries over.
+- The pin placer chose a new order for the east and north pins again in
+  release 1.2: 94 of the 198 pins moved along their own edges, on their own
+  layers, by 0.1 to 5.3 um (integration notes, revision history). Take every
+  place from the `pins.csv` of release 1.2.
 
 
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the floorplan check on the placed base and on two outlines it must reject, equivalence of the placed netlist with the RTL, early sign-off of the placed base and of the narrow revision's netlist, and the target checks |
+| `make ci` | the test command: the macro wrapper testbench and its faults, sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the floorplan check on the placed base and on two outlines it must reject, equivalence of the placed netlist with the RTL, early sign-off of the placed base and of the narrow revision's netlist, and the target checks |
 | `make bench` | the twelve testbench runs in Verilator, each also checking that the unit clock gates stay closed once the engine is idle, closing on a passed and failed count |
 | `make synth` | synthesis at the slow corner |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
