@@ -5,6 +5,43 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_top [expr {double([$die yMax]) / $dbu}]
 
+# Read the frozen pin table and its die.
+set table_die {}
+set table_rows {}
+set channel [open $PIN_PLACES]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^# die (\d+) (\d+) (\d+) (\d+)} $line -> x1 y1 x2 y2]} {
+    set table_die [list $x1 $y1 $x2 $y2]
+  } elseif {$line ne "" && ![string match #* $line] && ![string match port,* $line]} {
+    lappend table_rows [split $line ,]
+  }
+}
+close $channel
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+# Place every pin from the table when the outline is the table's.
+if {$table_die eq $die_box} {
+  foreach row $table_rows {
+    lassign $row port edge layer_name status x1 y1 x2 y2
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL"} {
+      error "pins: $port of the pin table is not a port"
+    }
+    set layer [[[ord::get_db] getTech] findLayer $layer_name]
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+      error "pins: [$bterm getName] has no place in the pin table"
+    }
+  }
+  puts "floorplan: [llength $table_rows] pins placed from [file tail $PIN_PLACES]"
+  return
+}
+puts "floorplan: the die differs from the pin table's, so the spans place the pins"
+
 # Snap to the vertical pin layer's tracks (M5: offset 12 nm, pitch 48 nm).
 proc track_x {x} {
   return [format %.3f [expr {0.012 + round(($x - 0.012) / 0.048) * 0.048}]]

@@ -149,6 +149,9 @@ set DOSE_OUT_SPAN [list [settings_snap [expr {[lindex $DOSE_OUT_SHARES 0] * $DIE
 set REG_PORT_SPAN [list [settings_snap [expr {[lindex $REG_PORT_SHARES 0] * $DIE_WIDTH}] 0.1] [settings_snap [expr {[lindex $REG_PORT_SHARES 1] * $DIE_WIDTH}] 0.1]]
 set SCAN_CONTROL_SPAN [list [settings_snap [expr {[lindex $SCAN_CONTROL_SHARES 0] * $DIE_WIDTH}] 0.1] [settings_snap [expr {[lindex $SCAN_CONTROL_SHARES 1] * $DIE_WIDTH}] 0.1]]
 set CLOCK_PIN_OFFSETS {clk -1.0 rst_n 1.0}
+# Release 1.2 froze the pins: the table holds its places, which the spans above derived. A study
+# outline of another width places its pins from the spans again.
+set PIN_PLACES [file join [file dirname [file normalize [info script]]] pin_places.csv]
 set SOUTH_MIDDLE_SHARE 0.10
 
 # taps
@@ -206,6 +209,8 @@ set CTS_CLUSTER_DIAMETER 40
 set SETUP_SLACK_MARGIN 0
 set HOLD_SLACK_MARGIN 10
 set TNS_END_PERCENT 100
+# A functional ECO repairs its new cells with placement parasitics, ahead of routing and extraction.
+set ECO_SETUP_MARGIN 20
 
 # routing
 set MIN_ROUTING_LAYER M2
