@@ -15,6 +15,8 @@ CHECK_SPEF = $(wildcard $(LAYOUT_DIR)/$(CHECK_STAGE)/$(TOP).spef)
 SCAN_NETLIST = $(LAYOUT_DIR)/$(SCAN_STAGE)/$(TOP).v
 SCAN_CHAIN_LIST ?= $(LAYOUT_DIR)/3_place/scan_chains.tsv
 OUTLINE_ARGS ?=
+RESET_X_BENCH_F ?= tb/bench.f
+RESET_X_ARGS ?=
 
 CLOCK_MODES := func shift
 CLOCK_CORNERS := slow fast
@@ -26,15 +28,17 @@ CLOCK_BAD := tests/cases/clock_bad
 OUTLINE_BAD := tests/cases/outline_bad
 SCAN_BAD := tests/cases/scan_bad
 RESET_X_BAD := tests/cases/reset_x_bad
+PIN_PLACES := flow/pin_places.csv
+PIN_SHIFT ?= 0
 
 .PHONY: checks checks-bad check-layout-stage \
-    check-vt check-clock check-outline check-scan check-reset-x \
-    check-vt-bad check-clock-bad check-outline-bad check-scan-bad check-reset-x-bad
+    check-vt check-clock check-outline check-scan check-reset-x check-pins \
+    check-vt-bad check-clock-bad check-outline-bad check-scan-bad check-reset-x-bad check-pins-bad
 
-checks: check-vt check-clock check-outline check-scan check-reset-x
+checks: check-vt check-clock check-outline check-scan check-reset-x check-pins
 
 # Each *-bad rule fails unless its check rejects the case under tests/cases.
-checks-bad: check-vt-bad check-clock-bad check-outline-bad check-scan-bad check-reset-x-bad
+checks-bad: check-vt-bad check-clock-bad check-outline-bad check-scan-bad check-reset-x-bad check-pins-bad
 
 check-layout-stage:
 	@test -n "$(CHECK_STAGE)" || { echo "checks: no layout DEF under $(LAYOUT_DIR)"; exit 1; }
@@ -100,7 +104,7 @@ check-scan-bad:
 # no unknown control output after reset, four-state RTL run of the edges test
 check-reset-x:
 	mkdir -p $(CHECKS_DIR)/reset_x
-	$(SIM_TOOL) -f tb/bench.f --top $(BENCH_TOP) +test=edges +period_ns=1.0 2>&1 \
+	$(SIM_TOOL) -f $(RESET_X_BENCH_F) --top $(BENCH_TOP) +test=edges $(RESET_X_ARGS) +period_ns=1.0 2>&1 \
 	    | tee $(CHECKS_DIR)/reset_x/edges.log | grep -E "^(bench:|BENCH|ERROR)"
 	test "$$(grep -v -e '^poppy: ' -e '^ *$$' $(CHECKS_DIR)/reset_x/edges.log | tail -1)" = "BENCH PASS"
 
@@ -114,3 +118,17 @@ check-reset-x-bad:
 	! $(SIM_TOOL) -f $(CHECKS_DIR)/reset_x_bad/bench.f --top $(BENCH_TOP) +test=edges +period_ns=1.0 \
 	    > $(CHECKS_DIR)/reset_x_bad/edges.log 2>&1
 	grep -h -m 3 "is unknown" $(CHECKS_DIR)/reset_x_bad/edges.log
+
+# every pin where the frozen pin table puts it, the east pins shifted by the narrow strip
+check-pins: check-layout-stage
+	python3 scripts/pin_places.py check $(CHECK_DEF) $(PIN_PLACES) --east-shift $(PIN_SHIFT)
+
+# The failing case is the checked DEF with one dose output pin two tracks higher.
+check-pins-bad: check-layout-stage
+	@echo "checks: the pin check must reject $(CHECK_DEF) with dose_out_data[0] moved"
+	mkdir -p $(CHECKS_DIR)/pins_bad
+	perl -0pe 's/(- dose_out_data\[0\] .*?\+ (?:PLACED|FIXED) \( -?\d+ )(\d+)/$$1 . ($$2 + 96)/se' \
+	    $(CHECK_DEF) > $(CHECKS_DIR)/pins_bad/$(TOP).def
+	! python3 scripts/pin_places.py check $(CHECKS_DIR)/pins_bad/$(TOP).def $(PIN_PLACES) --east-shift $(PIN_SHIFT) \
+	    > $(CHECKS_DIR)/pins_bad/check.log
+	grep -h "^FAIL dose_out_data\[0\]" $(CHECKS_DIR)/pins_bad/check.log

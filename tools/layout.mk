@@ -23,7 +23,7 @@ define layout_stage
 	echo "layout: $(1) took $$(( $$(date +%s) - start )) s" | tee $(LAYOUT_DIR)/$(1)/time.txt
 endef
 
-$(call stage_db,1_floorplan): flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan.tcl \
+$(call stage_db,1_floorplan): flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pin_places.csv flow/scan.tcl \
         $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(SDC_FILES) $(wildcard rtl/*.sv)
 	rm -rf $(LAYOUT_DIR)/1_floorplan
 	$(call layout_stage,1_floorplan,floorplan)

@@ -13,6 +13,7 @@ NARROW_PROGRESS := ^(narrow|load_stage|save_stage|figure):|ERROR|Error
 narrow_setting = $(shell printf 'source flow/settings.tcl\nsource $(NARROW_SETTINGS)\nputs [format %%g [expr {%s}]]\n' '$(1)' | tclsh)
 NARROW_WIDTH := $(call narrow_setting,$$NARROW_DIE_WIDTH)
 NARROW_UTILIZATION_PCT := $(call narrow_setting,100 * $$NARROW_UTILIZATION_MAX)
+NARROW_STRIP := $(call narrow_setting,$$DIE_WIDTH - $$NARROW_DIE_WIDTH)
 
 narrow_db = $(NARROW_DIR)/$(1)/$(TOP).odb
 
@@ -145,7 +146,7 @@ narrow-picture: $(NARROW_DIR)/final/$(TOP).png
 narrow-equivalence: $(NARROW_EQ_PASS)
 
 narrow-checks: $(NARROW_GDS)
-	$(MAKE) -k check-vt check-clock check-outline check-scan check-reset-x $(NARROW_CHECK_VARS)
+	$(MAKE) -k check-vt check-clock check-outline check-scan check-reset-x check-pins $(NARROW_CHECK_VARS) PIN_SHIFT=$(NARROW_STRIP)
 	$(MAKE) narrow-check-pins
 
 narrow-checks-bad: narrow-check-pins-bad narrow-check-outline-bad
