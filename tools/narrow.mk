@@ -102,6 +102,7 @@ define narrow_eqcheck_job
 	  echo "control_rule: off"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQ_BUDGET)"; \
+	  echo "max_reported_differences: 1000"; \
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'"; } > $(EQ_ROOT)/$(1)/job.yaml
 	cd $(EQ_ROOT)/$(1) && { eqcheck --config job.yaml > eqcheck.out 2>&1 && echo 0 > exit_code || echo $$? > exit_code; }
