@@ -308,3 +308,136 @@ and no port reads and writes the same word in one cycle.
        clock pin against the port's enable, cycle by cycle.
      - Macro wrapper unit testbench (``tests/unit/macros``, ten faults), run
        in CI
+
+Fifth review
+------------
+
+ECO 1 rounds the dose class in ``dose_out_data[19:12]`` to the nearest class
+and holds it at 255 (Paihia-PEC specification, section "Arithmetic"). The
+change was reviewed from the requirements, the specification and the change
+itself: the RTL and model patches, the ECO's bench case, the ECO script with
+its cone script, and the reports and final layout of a trial run on release
+1.2's base. The rounding holds at every limit that was worked through, and the
+faults are in the ECO flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 26
+     - The ECO sign-off configurations keep ``placement`` and except only
+       ``eco1_*``, but the sweep removes 42 cells of the start (the 24
+       ``AO32x1`` data gates of the old cones and 18 inverters, such as
+       ``_087878_`` and ``rebuffer2918``). On the trial layout sign-off
+       ``frozen`` reports "fail placement: 42 changes: _057694_ (removed)
+       ... and 37 more" and "fail listed: 1 frozen.except names that match
+       no change: eco1_*", because an added cell counts as no change. In
+       the narrow netlist the same 16 ``AO32x1`` gates drive only the changed
+       D pins, so the narrow ECO sweeps them and fails in the same way.
+     - high
+     - List each revision's swept cells under ``except``, from the removed
+       list of the ECO's ``changes.txt``, and drop ``eco1_*``.
+     - Sign-off ``frozen`` of both ECO configurations in ``make signoff``
+       (not in CI)
+   * - 27
+     - The ECO script starts each new cell at the mean of the cells that it
+       connects to. From the second pass on, that mean takes in new cells
+       that no pass has placed yet, which still lie at the die origin. A cell
+       of the incrementer whose neighbours are all new, such as
+       ``eco1_079559_``, ends at (50.4, 61.8) um, and 32 of the 111 cone
+       cells lie west of x = 100 um. The worst changed path
+       (``result_head[0]`` to ``dose_out_data[16]``) runs about 385 um between
+       its cells for registers 101 um apart. A replay of the loop on the
+       trial netlist gives the placed positions within 2.0 um on average.
+     - low
+     - Average only over placed cells. With that change a rerun of the trial
+       leaves 2 cells west of x = 100 um (the reset taps beside
+       ``rebuffer2492``, because leaves follow only buffers) and routes
+       2,644 um less wire (335,392 against 338,036 um). The changed paths
+       then keep 52.2 ps at SS against 72.7 ps, because repair sized fewer
+       cells. The fix therefore saves wire, not slack.
+     - Not covered. ``setup_changed.rpt`` gives the slack, but nothing checks
+       where the new cells lie.
+   * - 28
+     - The ECO script reports 206 nets routed again, those whose pins
+       changed, but the router also rewired 9 kept nets whose pins did not
+       change (``net1412``, ``net2566``, ``_007085_`` and six more). The DEFs
+       of release 1.2 and the trial differ in 96 kept nets, 119 new and 42
+       removed, which is the 257 that sign-off ``frozen`` gives as
+       ``nets_rerouted``. No clock net is among them.
+     - low
+     - Count rerouted nets by comparing the wires of the two DEFs, and quote
+       that figure in the run record.
+     - Sign-off ``frozen`` (figure ``nets_rerouted``), ``slack`` for the
+       moved wires
+   * - 29
+     - Without the all-ones test, ``new[8:1] + new[0]`` wraps in 8 bits and
+       a new dose of 511 (DOSE_MAX at reset) would give class 0. The patch
+       gives 0, 1, 255, 255 and 255 for new = 0, 1, 509, 510 and 511, and
+       equals min(255, (new + 1) / 2) for all 512 values. An excluded shot
+       of starting dose 0xFF (record dose 510) takes the all-ones branch and
+       keeps class 255, and the empty tile's word keeps class 0.
+     - none
+     - None needed.
+     - ``edges_eco1`` from ``eco/eco1/gen_cases_eco1.py`` (22 DOSE_MAX
+       values from 0 to 511 with no exposure, 8 DOSE_MIN values from 1 to
+       511 with target 0, seven excluded doses, an empty tile), passed on the
+       patched RTL with 727 words, 104 of them at new = 511
+   * - 30
+     - Rounding the write-back of passes 1 and 2 as well would move every
+       later density (a shot with new = 141 after pass 1 would be rasterized
+       as 142). The patch changes only the output word, and the write-back
+       keeps the 9-bit new dose. Of the 21,749 compare points of the two
+       synthesized netlists, 1,522 of them macro pins, only the D inputs of
+       ``dose_out_data[19:12]`` and ``skid_word[19:12]`` differ.
+     - none
+     - None needed.
+     - The ECO's equivalence job of the two synthesized netlists, the
+       unchanged check of each ECO layout (16 of 41,793 points differ on the
+       trial), the model test of the pass doses
+   * - 31
+     - A cone leaf mapped onto a wrong or inverting copy of its net would
+       still pass the unchanged check, which only compares which points
+       differ. The trial's final netlist was proved equal to the patched
+       synthesis register by register with ``scan_en`` at 0 (21,741 points,
+       scan outputs left out). Apart from the 42 removed cells, the only
+       connections that changed on kept cells are the D pins of the 16
+       registers.
+     - none
+     - None needed.
+     - Sign-off ``equiv`` of both ECO configurations
+   * - 32
+     - New logic between the scan mux and the flop, or a rebuilt flop, would
+       break a chain. The 16 flops stay ``SDFHx1`` with CLK, SE and SI on
+       their nets, and only D moved. The scan mux inside each flop therefore
+       still follows the new logic. A scan shift of the trial's final netlist
+       passes all eight chains (1,423, 1,424 and 59 flops, no bit wrong).
+     - none
+     - None needed.
+     - The project's scan shift check on each ECO layout
+   * - 33
+     - The trial adds no cell to a clock net, and the 595 clock nets are
+       routed exactly as in release 1.2. Insertion delay at SS still moves
+       from 310.4 to 311.3 ps (a line buffer's ``rclk``) by coupling to the
+       new wires, within the 350 ps limit.
+     - none
+     - None needed.
+     - Sign-off ``frozen`` (``clock_tree``, 0 changes on the trial), the
+       project's clock check on each ECO layout
+   * - 34
+     - The incrementer and the copied read mux lengthen the path from the
+       result slots to the output registers. On the trial's extracted
+       layout the worst changed path keeps 71.9 ps at SS (210.5 ps in
+       release 1.2), the skid register 105.7 ps and the output ports
+       395.0 ps of slack. Hold at FF falls to 16.1 ps from ``dose_out_ready`` to
+       ``dose_out_data[19]`` (25.7 ps before), the skid register keeps
+       61.4 ps, and shift mode gives the same hold.
+     - none
+     - None needed.
+     - ``setup_changed.rpt`` and ``hold_changed.rpt`` of the ECO run (72.7
+       and 16.0 ps), sign-off ``slack`` in both modes
