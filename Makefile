@@ -11,7 +11,7 @@ BUILD := build
 THREADS := 6
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks
+CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks ci-eco1
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
@@ -35,6 +35,7 @@ PLACED_NETLIST = $(BUILD)/layout/3_place/$(TOP).v
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
+include eco/eco1/rules.mk
 
 .PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base release release-base release-narrow clean
 
