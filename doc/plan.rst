@@ -56,7 +56,8 @@ Shot record (39 bits, one per shot in the store): x [10:0], y [20:11],
 width minus one [24:21], height minus one [28:25], dose [37:29] and the
 excluded flag [38]. The record dose is in 1/128 of the nominal dose, so a
 shot's starting record dose is twice its starting dose. The dose class sent
-out is record dose bits [8:1].
+out is record dose bits [8:1] in release 1.2. From ECO 1 on it is the record
+dose rounded to the nearest class and held at 255 (section "Arithmetic").
 
 Output word (32 bits):
 
@@ -142,9 +143,21 @@ i0 + 1 and rows j0 and j0 + 1, each index clamped to the tile (0 to C - 1,
 where e00 is e(j0, i0), e10 is e(j0, i0 + 1), e01 is e(j0 + 1, i0) and e11
 is e(j0 + 1, i0 + 1), dose is the record dose and target is the selected
 TARGET register. The new dose replaces the record dose after the first and
-second passes. After the third pass it is sent out as dose class new[8:1] and
-not written back. Each pass rasterizes the doses that the previous pass left,
-so pass 1 uses the starting doses.
+second passes. After the third pass it is sent out as a dose class and not
+written back. Each pass rasterizes the doses that the previous pass left, so
+pass 1 uses the starting doses.
+
+Release 1.2 truncates the new dose to its class. ECO 1 rounds it to the
+nearest class and holds the result at 255::
+
+    class = new[8:1]                          (release 1.2)
+    class = min(255, (new + 1) / 2)           (ECO 1)
+
+A new dose of 511 (DOSE_MAX at its reset value) therefore gives class 255
+under ECO 1, not 256 or 0. The record dose of an excluded shot is even, so it
+keeps its input dose as its class under both rules, and the empty tile's word
+keeps class 0. ECO 1 changes no port, register, tile rule, throughput or
+latency.
 
 Registers
 ---------
