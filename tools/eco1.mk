@@ -25,10 +25,20 @@ $(ECO1_NETLIST): $(ECO1_SYNTH_STAMP) $(ECO1_SRC)/applied
 	grep -h "\[FLOW-040\]\|\[FLOW-042\]\|\[SDC-002\]" $(ECO1_SYNTH_DIR)/synth.log || true
 
 # The registers that ECO 1 changes are the points where the two synthesized netlists differ.
-# Exit code 1 is a proved difference; the cones script refuses a list that is not complete.
+# Exit code 1 is a proved difference. On a loaded machine the checker can stop at the first
+# differences and leave the other points undecided, so the job runs up to three times until it
+# lists every difference; the cones script refuses a list that is not complete.
 ECO1_DIFF := $(EQ_ROOT)/eco1_synth_diff
 
-$(ECO1_DIFF)/report.json: $(ECO1_NETLIST) $(SYNTH_NETLIST)
+$(ECO1_DIFF)/report.json: $(ECO1_NETLIST) $(SYNTH_NETLIST) scripts/eco_points.py
+	for attempt in 1 2 3; do \
+	    $(MAKE) --no-print-directory eco1-synth-diff || exit 1; \
+	    python3 scripts/eco_points.py --complete $@ && exit 0; \
+	    echo "equivalence: attempt $$attempt left points undecided"; \
+	done; \
+	exit 1
+
+eco1-synth-diff:
 	$(call narrow_eqcheck_job,eco1_synth_diff,$(SYNTH_NETLIST),$(ECO1_NETLIST))
 	test "$$(cat $(ECO1_DIFF)/exit_code)" = 1
 
@@ -83,10 +93,17 @@ $(ECO1_OUT)/$(1)/final/$(TOP).gds: $(ECO1_OUT)/$(1)/final/$(TOP).odb
 # Apart from the 16 registers that the change names, the ECO netlist must equal release 1.2's.
 # Exit code 1 with exactly the synthesized netlists' differences passes.
 $(ECO1_OUT)/$(1)/checks/unchanged.pass: $(ECO1_OUT)/$(1)/final/$(TOP).odb $(ECO1_DIFF)/report.json scripts/eco_points.py
-	$(call narrow_eqcheck_job,eco1_$(1)_unchanged,$(ECO1_OUT)/$(1)/start/$(TOP).v,$(ECO1_OUT)/$(1)/final/$(TOP).v)
 	mkdir -p $$(@D)
+	for attempt in 1 2 3; do \
+	    $(MAKE) --no-print-directory eco1-unchanged-$(1) || exit 1; \
+	    python3 scripts/eco_points.py --complete $(EQ_ROOT)/eco1_$(1)_unchanged/report.json && break; \
+	    echo "equivalence: attempt $$$$attempt left points undecided"; \
+	done
 	python3 scripts/eco_points.py $(ECO1_DIFF)/report.json $(EQ_ROOT)/eco1_$(1)_unchanged | tee $$(@D)/unchanged.txt
 	touch $$@
+
+eco1-unchanged-$(1):
+	$(call narrow_eqcheck_job,eco1_$(1)_unchanged,$(ECO1_OUT)/$(1)/start/$(TOP).v,$(ECO1_OUT)/$(1)/final/$(TOP).v)
 endef
 
 $(eval $(call eco1_rules,base,$(BUILD)/layout/final))
@@ -113,7 +130,8 @@ eco1-check-unchanged-bad: $(ECO1_OUT)/base/final/$(TOP).odb $(ECO1_DIFF)/report.
 	! python3 scripts/eco_points.py $(ECO1_DIFF)/report.json $(EQ_ROOT)/eco1_unchanged_bad > $(ECO1_UNCHANGED_BAD)/check.log
 	grep -h "unexpected difference" $(ECO1_UNCHANGED_BAD)/check.log | head -3
 
-.PHONY: eco1 eco1-checks eco1-check-base eco1-check-narrow eco1-signoff-base eco1-signoff-narrow eco1-check-unchanged-bad
+.PHONY: eco1 eco1-checks eco1-check-base eco1-check-narrow eco1-signoff-base eco1-signoff-narrow eco1-check-unchanged-bad \
+    eco1-synth-diff eco1-unchanged-base eco1-unchanged-narrow
 
 eco1: $(foreach revision,$(ECO1_REVISIONS),$(ECO1_OUT)/$(revision)/final/$(TOP).gds)
 
