@@ -198,7 +198,9 @@ while {[llength $queue] > 0} {
 }
 puts "eco: [llength $added] cells added, [llength $removed] swept"
 
-# Start each new cell at the mean of the cells that it connects to, nearest first.
+# Start each new cell at the mean of the placed cells that it connects to, so that cells next to
+# the leaves are placed first and the others follow them.
+set placed [dict create]
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $added {
     set sum_x 0
@@ -211,7 +213,8 @@ for {set pass 0} {$pass < 4} {incr pass} {
       }
       foreach other [$net getITerms] {
         set neighbour [$other getInst]
-        if {$neighbour eq $inst || ($pass == 0 && [lsearch -exact $added $neighbour] >= 0)} {
+        set name [$neighbour getName]
+        if {$neighbour eq $inst || (![dict exists $start_cells $name] && ![dict exists $placed $name])} {
           continue
         }
         lassign [inst_center $neighbour] x y
@@ -223,8 +226,12 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {$points > 0} {
       $inst setLocation [expr {$sum_x / $points}] [expr {$sum_y / $points}]
       $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
     }
   }
+}
+if {[dict size $placed] != [llength $added]} {
+  error "eco: [expr {[llength $added] - [dict size $placed]}] new cells have no placed neighbour"
 }
 
 # Legalize the new cells alone, the rest locked in place.

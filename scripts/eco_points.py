@@ -19,14 +19,23 @@ def differences(report):
 def main():
     parser = argparse.ArgumentParser(description="Hold a netlist's differences from its start to the expected points.")
     parser.add_argument("expected", help="equivalence report whose differences are expected")
-    parser.add_argument("job", help="folder of the equivalence job to judge")
+    parser.add_argument("job", nargs="?", help="folder of the equivalence job to judge")
+    parser.add_argument("--complete", action="store_true", help="only test that the expected report lists every difference")
     options = parser.parse_args()
+
+    if options.complete:
+        with open(options.expected) as stream:
+            found = differences(json.load(stream))
+        print(f"differences: {'no complete list' if found is None else len(found)} in {options.expected}")
+        return 0 if found else 1
 
     with open(options.expected) as stream:
         expected = differences(json.load(stream))
     if not expected:
         print(f"FAIL unchanged: {options.expected} gives no complete list of differences")
         return 1
+    if options.job is None:
+        parser.error("the job folder is needed")
     exit_path = os.path.join(options.job, "exit_code")
     report_path = os.path.join(options.job, "report.json")
     if not os.path.exists(exit_path) or not os.path.exists(report_path):
