@@ -36,8 +36,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include eco/eco1/rules.mk
+include tools/eco1.mk
 
-.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base release release-base release-narrow clean
+.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base release release-base release-narrow release-eco1 release-eco1-base release-eco1-narrow clean
 
 synth: $(SYNTH_SUMMARY)
 
@@ -79,7 +80,7 @@ ci-floorplan: layout-check layout-check-bad layout-check-outline-bad
 # The stage that the target checks read is found when make starts, so they run in a make of their own.
 ci-checks: place
 	@echo "ci: target checks on the placed design and their failing inputs"
-	$(MAKE) -k checks-bad check-vt check-scan check-reset-x
+	$(MAKE) -k checks-bad check-vt check-scan check-reset-x check-pins
 
 ci-model:
 	@echo "ci: reference model and generated cases"
@@ -90,15 +91,17 @@ ci-macros:
 	tests/unit/macros/run.sh tests
 	tests/unit/macros/run.sh faults
 
-# Both revisions are laid out first, the narrow one as an ECO on the base, then signed off side by side.
-# The project's own checks cover the targets that the sign-off command does not measure, and the
-# hand-off views are written last, from the signed-off layouts.
+# Both revisions are laid out first, the narrow one as an ECO on the base, and ECO 1 then goes onto
+# each. The four are signed off two at a time. The project's own checks cover the targets that the
+# sign-off command does not measure, and the hand-off views are written last, from the signed-off layouts.
 signoff:
 	$(MAKE) gds
 	$(MAKE) narrow
+	$(MAKE) eco1
 	status=0; \
 	$(MAKE) -k -j 2 signoff-base narrow-signoff || status=1; \
-	$(MAKE) -k checks narrow-equivalence || status=1; \
+	$(MAKE) -k -j 2 eco1-signoff-base eco1-signoff-narrow || status=1; \
+	$(MAKE) -k checks narrow-equivalence eco1-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -110,6 +113,17 @@ signoff-base: gds
 release:
 	$(MAKE) -k -j 2 release-base release-narrow
 
+# ECO 1 keeps release 1.2's layouts, whose final DEFs a rebuild reproduces, so only the ECO
+# configurations need the release bars again.
+release-eco1:
+	$(MAKE) -k -j 2 release-eco1-base release-eco1-narrow
+
+release-eco1-base:
+	signoff run signoff/$(TOP)_eco1.toml --release --out $(BUILD)/release/eco1_base -j $(THREADS)
+
+release-eco1-narrow:
+	signoff run signoff/$(TOP)_narrow_eco1.toml --release --out $(BUILD)/release/eco1_narrow -j $(THREADS)
+
 release-base:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/release/base -j $(THREADS)
 
@@ -117,4 +131,4 @@ release-narrow:
 	signoff run $(NARROW_CONFIG) --release --out $(BUILD)/release/narrow -j $(THREADS)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow views views_scratch bench ci signoff signoff_full release checks) $(EQ_ROOT)
+	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow eco1 views views_scratch bench ci signoff signoff_full release checks) $(EQ_ROOT)
