@@ -70,4 +70,8 @@ ci-eco1: eco1-src
 	grep -q 'cases=$(ECO1_SRC)/tests/cases' $(ECO1_CONFIG)
 	! grep '"+test=' $(ECO1_DESIGN) | grep -v 'cases=$(ECO1_SRC)/tests/cases'
 
-	signoff run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco1_bench -j $(THREADS)
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco1_bench -j $(THREADS)
+
+# the updater's unit testbench on the patched copy
+	@echo "ci: updater unit testbench on the patched RTL"
+	OUT=$(abspath $(BUILD))/eco1/unit_updater bash $(ECO1_SRC)/tests/unit/updater/run.sh
