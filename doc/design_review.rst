@@ -340,8 +340,9 @@ faults are in the ECO flow.
        the narrow netlist the same 16 ``AO32x1`` gates drive only the changed
        D pins, so the narrow ECO sweeps them and fails in the same way.
      - high
-     - List each revision's swept cells under ``except``, from the removed
-       list of the ECO's ``changes.txt``, and drop ``eco1_*``.
+     - Done. Both ECO configurations list the 42 swept cells, which are the
+       same in both revisions, under ``except``, and ``eco1_*`` is dropped.
+       The base ECO's ``frozen`` check then passed in a trial sign-off.
      - Sign-off ``frozen`` of both ECO configurations in ``make signoff``
        (not in CI)
    * - 27
@@ -355,12 +356,14 @@ faults are in the ECO flow.
        its cells for registers 101 um apart. A replay of the loop on the
        trial netlist gives the placed positions within 2.0 um on average.
      - low
-     - Average only over placed cells. With that change a rerun of the trial
-       leaves 2 cells west of x = 100 um (the reset taps beside
-       ``rebuffer2492``, because leaves follow only buffers) and routes
-       2,644 um less wire (335,392 against 338,036 um). The changed paths
-       then keep 52.2 ps at SS against 72.7 ps, because repair sized fewer
-       cells. The fix therefore saves wire, not slack.
+     - Done. The ECO stage averages only over placed cells. A rerun of the
+       trial with that change left 2 cells west of x = 100 um (the reset
+       taps beside ``rebuffer2492``, because leaves follow only buffers) and
+       routed 2,644 um less wire (335,392 against 338,036 um). In the ECO
+       stage as committed, repair then adds no cell and the changed paths
+       keep +50.2 ps (base) and +37.1 ps (narrow) at SS in the flow, against
+       +72.7 ps on the base before, because repair sized fewer cells. The
+       fix saves wire, not slack.
      - Not covered. ``setup_changed.rpt`` gives the slack, but nothing checks
        where the new cells lie.
    * - 28
