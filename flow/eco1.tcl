@@ -87,9 +87,22 @@ foreach net [$block getNets] {
   }
 }
 
-# timing of the start
+# timing of the start, overall and at the changed registers
 extract_wires 6_eco
 set before [timing_figures]
+set start_pins {}
+foreach entry $cone_registers {
+  lassign $entry name pin
+  lappend start_pins [get_pins -of_objects [get_cells [[find_inst $name] getName]] -filter "name == $pin"]
+}
+proc worst_at {pins delay} {
+  set worst inf
+  foreach path [find_timing_paths -path_delay $delay -to $pins -group_path_count [llength $pins] -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return [format %.1f $worst]
+}
+lappend before changed_setup_ps [worst_at $start_pins max] changed_hold_ps [worst_at $start_pins min]
 puts "eco: start [join $before { }]"
 
 # Take the fill out, so that new cells find free sites.
@@ -357,14 +370,8 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
   -format full_clock_expanded > [report_file 6_eco setup_slow.rpt]
 report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack \
   -format full_clock_expanded > [report_file 6_eco hold_fast.rpt]
-set changed_setup inf
-set changed_hold inf
-foreach path [find_timing_paths -path_delay max -to $pins -group_path_count 16 -endpoint_path_count 1] {
-  set changed_setup [expr {min($changed_setup, [get_property $path slack])}]
-}
-foreach path [find_timing_paths -path_delay min -to $pins -group_path_count 16 -endpoint_path_count 1] {
-  set changed_hold [expr {min($changed_hold, [get_property $path slack])}]
-}
+set changed_setup [worst_at $pins max]
+set changed_hold [worst_at $pins min]
 
 save_stage 6_eco
 set figures [design_figures]
@@ -373,5 +380,5 @@ foreach {name value} $before {
 }
 lappend figures cells_added [llength $added] cells_removed [llength $removed] cells_resized $resized \
   cells_moved $moved nets_rerouted [llength $rerouted] \
-  changed_setup_ps [format %.1f $changed_setup] changed_hold_ps [format %.1f $changed_hold]
+  changed_setup_ps $changed_setup changed_hold_ps $changed_hold
 write_figures 6_eco [concat $figures [timing_figures]]
