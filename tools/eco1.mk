@@ -103,7 +103,7 @@ $(ECO1_OUT)/$(1)/checks/unchanged.pass: $(ECO1_OUT)/$(1)/final/$(TOP).odb $(ECO1
 	touch $$@
 
 eco1-unchanged-$(1):
-	$(call narrow_eqcheck_job,eco1_$(1)_unchanged,$(ECO1_OUT)/$(1)/start/$(TOP).v,$(ECO1_OUT)/$(1)/final/$(TOP).v)
+	$$(call narrow_eqcheck_job,eco1_$(1)_unchanged,$(ECO1_OUT)/$(1)/start/$(TOP).v,$(ECO1_OUT)/$(1)/final/$(TOP).v)
 endef
 
 $(eval $(call eco1_rules,base,$(BUILD)/layout/final))
@@ -126,12 +126,19 @@ eco1-check-unchanged-bad: $(ECO1_OUT)/base/final/$(TOP).odb $(ECO1_DIFF)/report.
 	mkdir -p $(ECO1_UNCHANGED_BAD)
 	perl -pe 'if (!$$done && s/^(\s*)NAND2x1_ASAP7_75t_L(\s)/$$1AND2x2_ASAP7_75t_L$$2/) { $$done = 1 }' \
 	    $(ECO1_OUT)/base/final/$(TOP).v > $(ECO1_UNCHANGED_BAD)/$(TOP).v
-	$(call narrow_eqcheck_job,eco1_unchanged_bad,$(ECO1_OUT)/base/start/$(TOP).v,$(ECO1_UNCHANGED_BAD)/$(TOP).v)
+	for attempt in 1 2 3; do \
+	    $(MAKE) --no-print-directory eco1-unchanged-bad-job || exit 1; \
+	    python3 scripts/eco_points.py --complete $(EQ_ROOT)/eco1_unchanged_bad/report.json && break; \
+	    echo "equivalence: attempt $$attempt left points undecided"; \
+	done
 	! python3 scripts/eco_points.py $(ECO1_DIFF)/report.json $(EQ_ROOT)/eco1_unchanged_bad > $(ECO1_UNCHANGED_BAD)/check.log
 	grep -h "unexpected difference" $(ECO1_UNCHANGED_BAD)/check.log | head -3
 
+eco1-unchanged-bad-job:
+	$(call narrow_eqcheck_job,eco1_unchanged_bad,$(ECO1_OUT)/base/start/$(TOP).v,$(ECO1_UNCHANGED_BAD)/$(TOP).v)
+
 .PHONY: eco1 eco1-checks eco1-check-base eco1-check-narrow eco1-signoff-base eco1-signoff-narrow eco1-check-unchanged-bad \
-    eco1-synth-diff eco1-unchanged-base eco1-unchanged-narrow
+    eco1-synth-diff eco1-unchanged-base eco1-unchanged-narrow eco1-unchanged-bad-job
 
 eco1: $(foreach revision,$(ECO1_REVISIONS),$(ECO1_OUT)/$(revision)/final/$(TOP).gds)
 
@@ -141,10 +148,15 @@ eco1-checks: eco1-check-base eco1-check-narrow eco1-check-unchanged-bad
 $(ECO1_OUT)/bench.f: $(ECO1_SRC)/applied
 	sed 's#^#$(ECO1_SRC)/#' $(ECO1_SRC)/tb/bench.f > $@
 
-eco1-check-%: $(ECO1_OUT)/%/final/$(TOP).gds $(ECO1_OUT)/%/checks/unchanged.pass $(ECO1_OUT)/bench.f
-	$(MAKE) -k check-vt check-clock check-outline check-scan check-reset-x check-pins \
-	    $(call ECO1_CHECK_VARS,$*) OUTLINE_ARGS="$(ECO1_OUTLINE_$*)" PIN_SHIFT=$(ECO1_SHIFT_$*) \
+# Phony targets take no pattern rule, so each revision's check is written out.
+define eco1_check_rule
+eco1-check-$(1): $(ECO1_OUT)/$(1)/final/$(TOP).gds $(ECO1_OUT)/$(1)/checks/unchanged.pass $(ECO1_OUT)/bench.f
+	$$(MAKE) -k check-vt check-clock check-outline check-scan check-reset-x check-pins \
+	    $$(call ECO1_CHECK_VARS,$(1)) OUTLINE_ARGS="$$(ECO1_OUTLINE_$(1))" PIN_SHIFT=$$(ECO1_SHIFT_$(1)) \
 	    RESET_X_BENCH_F=$(ECO1_OUT)/bench.f RESET_X_ARGS=+cases=$(ECO1_SRC)/tests/cases
+endef
+
+$(foreach revision,$(ECO1_REVISIONS),$(eval $(call eco1_check_rule,$(revision))))
 
 eco1-signoff-base: $(ECO1_OUT)/base/final/$(TOP).gds
 	signoff run signoff/$(TOP)_eco1.toml --out $(ECO1_OUT)/base/signoff -j $(THREADS)
