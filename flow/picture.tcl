@@ -16,11 +16,50 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 
-# whole die at 0.2 um a pixel
+# Optionally highlight the instances whose names match PICTURE_HIGHLIGHT (for example an ECO's new
+# cells), which are drawn at their true size and would otherwise be lost among the others.
+# The wires are hidden then, so that the cells show.
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/StdCells/*" visible false
+  set found [select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0]
+  puts "picture: highlighted $found instances matching $::env(PICTURE_HIGHLIGHT)"
+  if {$found == 0} {
+    puts "picture: no instance matches $::env(PICTURE_HIGHLIGHT)"
+    exit 1
+  }
+  gui::clear_selections
+}
+
+# whole die at 0.2 um a pixel, or with highlighted instances the box around them, 10 um wider on
+# each side, at 0.05 um a pixel
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]
 set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
-save_image -area $area -resolution 0.2 $::env(PICTURE_PNG)
+set resolution 0.2
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  set box {}
+  foreach inst [$block getInsts] {
+    if {![string match $::env(PICTURE_HIGHLIGHT) [$inst getName]]} {
+      continue
+    }
+    set b [$inst getBBox]
+    if {$box eq {}} {
+      set box [list [$b xMin] [$b yMin] [$b xMax] [$b yMax]]
+    } else {
+      set box [list [expr {min([lindex $box 0], [$b xMin])}] [expr {min([lindex $box 1], [$b yMin])}] \
+                   [expr {max([lindex $box 2], [$b xMax])}] [expr {max([lindex $box 3], [$b yMax])}]]
+    }
+  }
+  set margin 10.0
+  set area [list [expr {max([lindex $area 0], [lindex $box 0] / $dbu - $margin)}] \
+                 [expr {max([lindex $area 1], [lindex $box 1] / $dbu - $margin)}] \
+                 [expr {min([lindex $area 2], [lindex $box 2] / $dbu + $margin)}] \
+                 [expr {min([lindex $area 3], [lindex $box 3] / $dbu + $margin)}]]
+  set resolution 0.05
+}
+puts "picture: area $area um at $resolution um a pixel"
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"
 exit
