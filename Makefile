@@ -37,6 +37,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 include eco/eco1/rules.mk
 include tools/eco1.mk
+include tools/pictures.mk
 
 .PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base release release-base release-narrow release-eco1 release-eco1-base release-eco1-narrow clean
 
