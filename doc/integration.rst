@@ -6,14 +6,18 @@ data-path chip, each between the tile dispatcher (west) and the shot formatter
 (east), with the register bus on its north edge. The block comes in two
 revisions with the same netlist, pins and timing intent:
 
-================== ===================== =====================================
-revision           outline (w x h)       status
-================== ===================== =====================================
-pec_engine         200.448 x 250.56 um   signed off, release 1.2
-pec_engine_narrow  194.4 x 250.56 um     signed off, release 1.2, the base
-                                         with the east strip of 6.048 um
-                                         removed by an ECO
-================== ===================== =====================================
+====================== ===================== =================================
+revision               outline (w x h)       status
+====================== ===================== =================================
+pec_engine             200.448 x 250.56 um   signed off, release 1.2
+pec_engine_narrow      194.4 x 250.56 um     signed off, release 1.2, the base
+                                             with the east strip of 6.048 um
+                                             removed by an ECO
+pec_engine_eco1        200.448 x 250.56 um   release 1.3, the base with the
+                                             functional ECO 1
+pec_engine_narrow_eco1 194.4 x 250.56 um     release 1.3, the narrow revision
+                                             with the functional ECO 1
+====================== ===================== =================================
 
 Both revisions keep the module, LEF macro and Liberty cell name
 ``pec_engine``. A chip that uses both must rename one of them in every view.
@@ -23,7 +27,10 @@ signoff`` on a clean checkout of commit ``2a84fd7`` (run record "Release
 1.2"), which lays out both revisions, signs both off and runs the project's
 own checks on both; ``signoff run --release`` passed on both from the same
 build. Release 1.2 gates the macro clocks, which moved 94 pins along their
-edges (see "Revision history" at the end).
+edges (see "Revision history" at the end). Release 1.3 rebuilds the same base
+and narrow layouts (same MD5 of the final DEFs) and adds ECO 1 on each, with
+figures from ``make signoff`` on a clean checkout of ``ce92a53`` (run record
+"Release 1.3: functional ECO 1 on both revisions" and section "ECO 1").
 
 Outline and pins
 ----------------
@@ -231,6 +238,57 @@ drop analysis. The port arcs do not pass through a macro, because every stream
 port is registered next to the pin (interface guide, section "Streams") and so
 is the register port.
 
+ECO 1
+-----
+
+Release 1.3 makes the functional ECO 1 on both revisions. From ECO 1 on, the
+dose class in ``dose_out_data[19:12]`` is the corrected dose rounded to the
+nearest class and held at 255, min(255, (new + 1) / 2), where release 1.2
+sends new[8:1] (interface guide, section "Streams"). Every other bit and port
+keeps its function, and throughput and latency are those of release 1.2.
+
+The ECO was made on each revision's routed release 1.2 database, and every
+cell of release 1.2 that it kept stayed where it was. The pins and the
+abstract are therefore release 1.2's. The pin tables and LEF abstracts of the
+ECO views are the same files as release 1.2's, byte for byte:
+
+========================= ====================================== ======================================
+view                      base and ``pec_engine_eco1``           narrow and ``pec_engine_narrow_eco1``
+========================= ====================================== ======================================
+``pins.csv`` (MD5)        ``d2ac31ed6f1e8b588d86acaf27bf2e05``   ``43b0c1aa56395f9d9b6409d7614c55a1``
+``pec_engine.lef`` (MD5)  ``ba0b62907421bae989479ef7b72c69a5``   ``9d6ed4363f20974e40a8c9a28ffe89cb``
+========================= ====================================== ======================================
+
+The timing at the dose output port changes a little, so take the Liberty
+models of release 1.3. The flat port timing of the ECO views against release
+1.2's (``scripts/port_timing_diff.py`` on the views' ``ports_<corner>.tsv``
+of the clean ``make signoff`` of ``ce92a53``, base revision) changed as
+follows:
+
+=============================== ===================== =====================
+port and arc                    SS                    FF
+=============================== ===================== =====================
+``dose_out_data[19:12]``,       +7.8 to +19.7 ps      +3.8 to +9.4 ps
+clock to output
+other ``dose_out_data`` bits,   -0.04 to +1.4 ps      0.0 to +0.7 ps
+clock to output
+``dose_out_valid``, clock to    +6.3 ps               +3.6 ps
+output
+``dose_out_ready``, setup       +67.6 ps              +26.8 ps
+``dose_out_ready``, hold        -1.5 ps               +1.3 ps
+every other port                within 0.02 ps        within 0.02 ps
+=============================== ===================== =====================
+
+On the narrow revision the same arcs changed by +5.7 to +15.4 ps at SS
+(+3.0 to +7.3 ps at FF) for ``dose_out_data[19:12]``, +59.5 ps (+23.1 ps) for
+the setup of ``dose_out_ready`` and -2.6 ps (0.0 ps) for its hold; every
+other port but the dose output's moved by at most 0.02 ps.
+
+The flops of ``dose_out_data[19:12]`` now also feed the ECO's new logic
+(the output register's hold select), and ``dose_out_ready`` also feeds its new load enables, so
+these arcs carry more load or logic. The port budgets of the specification
+still hold with margin (section "Clocks and timing").
+
 Revision history
 ----------------
 
@@ -253,9 +311,18 @@ release     outline (w x h)         change
                                     frozen again at ``7810fb7`` (make signoff
                                     on a clean checkout of ``2a84fd7``,
                                     release bars passed on the same build)
+1.3         as 1.1                  functional ECO 1 on both revisions: the
+                                    dose class rounded to the nearest class;
+                                    pins frozen at release 1.2's places
+                                    (make signoff on a clean checkout of
+                                    ``ce92a53``, release bars of both ECO
+                                    configurations passed on the same build)
 =========== ======================= ==========================================
 
-Release 1.1 stays buildable from commit ``d70b886``.
+Release 1.2 stays buildable from commit ``2a84fd7`` and release 1.1 from
+commit ``d70b886``. From release 1.3 on, the base and narrow layouts are
+rebuilt from the pin table, and their final DEFs are release 1.2's, byte for
+byte.
 
 From release 1.0 to 1.1 the base grew by 4.448 um in width and 5.67 um in
 height (47,998 to 50,224 um2 of die), and the narrow revision by 4.32 um in
@@ -285,3 +352,6 @@ and 5.0 um). The other 104 pins, the shot input, ``clk``, ``rst_n``,
 ``reg_clk`` and the other scan pins among them, kept their places. Take every
 place from ``pins.csv`` of release 1.2. The figures compare the pin tables of
 the two releases' layouts.
+
+From release 1.2 to 1.3 no pin, outline or abstract changed (section "ECO
+1"), and the pin order of release 1.2 is now frozen.

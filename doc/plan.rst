@@ -439,6 +439,13 @@ each clk chain's pair over its own seventh of the north edge, and ``clk`` and
 ``rst_n`` in the middle of the south edge. Horizontal pins use M4 and vertical
 pins M5.
 
+These spans are where the pin places came from. From release 1.3 on, the pins
+are frozen for top-level integration: the floorplan places every pin from a
+table of release 1.2's places (``flow/pin_places.csv``, written from release
+1.2's final base DEF), and a check holds every revision's pins to it, the
+narrow revision's east pins by the strip. A study outline of another width
+still places its pins from the spans.
+
 The grid has M1 and M2 rails, straps on M5, M6 and M7, and M8 and M9 straps of
 1.6 um at a 10.8 um pitch, with the block supply pins on M9. The straps are
 laid over the core from fixed offsets, so their number follows the outline.

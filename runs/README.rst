@@ -207,6 +207,34 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 0
      - 58,235 cells, 50.78% and 52.37%, 79.8 mW
 
+   * - ECO 1, first base trial (neighbours at the origin)
+     - ``c41bb61``
+     - flow, ECO stage
+     - +72.7 changed paths, +30.5 all (flow)
+     - 0
+     - +16.0 changed paths (flow)
+     - n/a
+     - 0
+     - 111 + 8 cells added, 42 removed
+   * - ECO 1, trial sign-off of the narrow ECO layout
+     - ``368c03f``
+     - sign-off (FAIL: frozen, on the 42 swept cells under the first configuration, which excepted only the new cells; record, which had no rows yet)
+     - +38.7 (narrow)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 58,304 cells, 52.38%
+   * - release 1.3, four configurations from a clean checkout
+     - ``ce92a53``
+     - sign-off (PASS, all four); release bars (PASS, both ECO configurations, on the same build)
+     - +38.4, +38.6, +38.5, +38.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 58,304 cells (ECO), 50.79% and 52.38%, 79.8 mW
+
 Records: ``synth_first.rst`` (threshold-voltage mix and worst paths),
 ``signoff_first.rst`` (the first full sign-off, failures by class),
 ``rtl_freeze.rst`` (taps and outline), ``signoff_frozen.rst`` (sign-off of
@@ -217,5 +245,6 @@ carry store, and its sign-off), ``release.rst`` (release 1.0),
 ``outline_1_1.rst`` (the outline of the current RTL freeze and its floorplan)
 ``release_1_1.rst`` (release 1.1), ``power_breakdown_1_1.rst`` (the
 power of release 1.1 split by group, unit, clock tree part and macro, before
-release 1.2's recovery) and ``release_1_2.rst`` (release 1.2, the macro access
-gates).
+release 1.2's recovery), ``release_1_2.rst`` (release 1.2, the macro access
+gates), ``eco1_bench.rst`` (the testbench of ECO 1) and ``eco1.rst``
+(release 1.3, ECO 1 on both revisions with the pins held).
