@@ -250,7 +250,10 @@ keeps its function, and throughput and latency are those of release 1.2.
 The ECO was made on each revision's routed release 1.2 database, and every
 cell of release 1.2 that it kept stayed where it was. The pins and the
 abstract are therefore release 1.2's. The pin tables and LEF abstracts of the
-ECO views are the same files as release 1.2's, byte for byte:
+ECO views are the same files as release 1.2's, byte for byte: ``diff`` of
+each ECO view's ``pins.csv`` and ``pec_engine.lef`` against its revision's, in
+the views of the clean ``make signoff`` of ``ce92a53``, prints nothing, and
+their MD5s are:
 
 ========================= ====================================== ======================================
 view                      base and ``pec_engine_eco1``           narrow and ``pec_engine_narrow_eco1``
