@@ -11,7 +11,7 @@ BUILD := build
 THREADS := 6
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks ci-eco1
+CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
@@ -35,11 +35,8 @@ PLACED_NETLIST = $(BUILD)/layout/3_place/$(TOP).v
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
-include eco/eco1/rules.mk
-include tools/eco1.mk
-include tools/pictures.mk
 
-.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base release release-base release-narrow release-eco1 release-eco1-base release-eco1-narrow clean
+.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base release release-base release-narrow clean
 
 synth: $(SYNTH_SUMMARY)
 
@@ -92,17 +89,15 @@ ci-macros:
 	tests/unit/macros/run.sh tests
 	tests/unit/macros/run.sh faults
 
-# Both revisions are laid out first, the narrow one as an ECO on the base, and ECO 1 then goes onto
-# each. The four are signed off two at a time. The project's own checks cover the targets that the
-# sign-off command does not measure, and the hand-off views are written last, from the signed-off layouts.
+# The base is laid out first and the narrow revision as an ECO on it. The two are signed off side
+# by side. The project's own checks cover the targets that the sign-off command does not measure,
+# and the hand-off views are written last, from the signed-off layouts.
 signoff:
 	$(MAKE) gds
 	$(MAKE) narrow
-	$(MAKE) eco1
 	status=0; \
 	$(MAKE) -k -j 2 signoff-base narrow-signoff || status=1; \
-	$(MAKE) -k -j 2 eco1-signoff-base eco1-signoff-narrow || status=1; \
-	$(MAKE) -k checks narrow-equivalence eco1-checks || status=1; \
+	$(MAKE) -k checks narrow-equivalence || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
@@ -114,17 +109,6 @@ signoff-base: gds
 release:
 	$(MAKE) -k -j 2 release-base release-narrow
 
-# ECO 1 keeps release 1.2's layouts, whose final DEFs a rebuild reproduces, so only the ECO
-# configurations need the release bars again.
-release-eco1:
-	$(MAKE) -k -j 2 release-eco1-base release-eco1-narrow
-
-release-eco1-base:
-	signoff run signoff/$(TOP)_eco1.toml --release --out $(BUILD)/release/eco1_base -j $(THREADS)
-
-release-eco1-narrow:
-	signoff run signoff/$(TOP)_narrow_eco1.toml --release --out $(BUILD)/release/eco1_narrow -j $(THREADS)
-
 release-base:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/release/base -j $(THREADS)
 
@@ -132,4 +116,4 @@ release-narrow:
 	signoff run $(NARROW_CONFIG) --release --out $(BUILD)/release/narrow -j $(THREADS)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow eco1 views views_scratch bench ci signoff signoff_full release checks) $(EQ_ROOT)
+	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow views views_scratch bench ci signoff signoff_full release checks) $(EQ_ROOT)

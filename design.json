@@ -63,7 +63,7 @@
       "+test=workload",
       "+test=sizes",
       "+test=counts",
-      "+test=edges",
+      "+test=edges_class",
       "+test=clustered",
       "+test=straddled",
       "+test=class_edge",

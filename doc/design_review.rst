@@ -444,3 +444,34 @@ faults are in the ECO flow.
      - None needed.
      - ``setup_changed.rpt`` and ``hold_changed.rpt`` of the ECO run (72.7
        and 16.0 ps), sign-off ``slack`` in both modes
+
+Sixth review
+------------
+
+Revision B takes ECO 1 into the RTL and adds spare cells for later
+metal-only changes. The rows below come from reading the requirements, the
+specification and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 35
+     - ECO 1 lives only as patches applied to a copy of the sources, so the
+       frozen RTL, the model, the cases and the held testbench disagree on
+       the dose class. An all-layer tape-out of that RTL would ship the
+       truncated class, and ``signoff lock`` fails on the held cases.
+     - high
+     - Done. ECO 1 was approved, so its RTL, model and unit testbench
+       patches are now in the sources and the RTL freeze moved to the commit
+       that folds them in. The twelve cases are generated again from the
+       model and equal the held ones byte for byte. The class-limit tiles of
+       the ECO case follow the edge tiles in the run ``edges_class``, with
+       the same stimulus and expected words.
+     - Sign-off ``lock`` and ``bench``, the model test of the class-limit
+       targets and its failing input (words with the truncated class)

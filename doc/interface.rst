@@ -54,11 +54,12 @@ or when CONTROL.hold is set. The dose output gives a word every cycle while
 the formatter takes them. It may hold its words back for any time, and the
 engine stops behind it without losing or reordering anything.
 
-The dose class in ``dose_out_data[19:12]`` comes from the shot's corrected
-record dose (new). Release 1.2 sends new[8:1]. From ECO 1 on you get new
-rounded to the nearest class and held at 255, min(255, (new + 1) / 2), so
-new = 511 gives 255. An excluded shot still carries its input dose as its
-class, and the empty tile's word carries class 0.
+The dose class in ``dose_out_data[19:12]`` is the shot's corrected record
+dose (new) rounded to the nearest class and held at 255,
+min(255, (new + 1) / 2), so new = 511 gives 255. An excluded shot carries its
+input dose as its class, and the empty tile's word carries class 0. Release
+1.2 and the base layouts of release 1.3 send new[8:1] instead (see the
+revision history in the integration notes).
 
 Register port
 -------------

@@ -56,8 +56,8 @@ Shot record (39 bits, one per shot in the store): x [10:0], y [20:11],
 width minus one [24:21], height minus one [28:25], dose [37:29] and the
 excluded flag [38]. The record dose is in 1/128 of the nominal dose, so a
 shot's starting record dose is twice its starting dose. The dose class sent
-out is record dose bits [8:1] in release 1.2. From ECO 1 on it is the record
-dose rounded to the nearest class and held at 255 (section "Arithmetic").
+out is the record dose rounded to the nearest class and held at 255 (section
+"Arithmetic").
 
 Output word (32 bits):
 
@@ -147,17 +147,18 @@ second passes. After the third pass it is sent out as a dose class and not
 written back. Each pass rasterizes the doses that the previous pass left, so
 pass 1 uses the starting doses.
 
-Release 1.2 truncates the new dose to its class. ECO 1 rounds it to the
-nearest class and holds the result at 255::
+The new dose is rounded to the nearest class and held at 255::
 
-    class = new[8:1]                          (release 1.2)
-    class = min(255, (new + 1) / 2)           (ECO 1)
+    class = min(255, (new + 1) / 2)
 
-A new dose of 511 (DOSE_MAX at its reset value) therefore gives class 255
-under ECO 1, not 256 or 0. The record dose of an excluded shot is even, so it
-keeps its input dose as its class under both rules, and the empty tile's word
-keeps class 0. ECO 1 changes no port, register, tile rule, throughput or
-latency.
+A new dose of 511 (DOSE_MAX at its reset value) therefore gives class 255,
+not 256 or 0. The record dose of an excluded shot is even, so it keeps its
+input dose as its class, and the empty tile's word keeps class 0. The rule is
+ECO 1, which was approved for revision B and is now part of the RTL. Releases
+up to 1.3's base layouts truncated (class = new[8:1]), as the revision
+history of the integration notes says. Because of ECO 1 the RTL freeze moved
+to the commit that folds it into the sources, and no port, register, tile
+rule, throughput or latency changed with it.
 
 Registers
 ---------

@@ -754,11 +754,75 @@ def run_hold(case, rng):
     case.read(pm.REG_STATUS)
 
 
+# Class-limit tiles of the rounded dose class (specification, Output words). They follow the
+# tiles of the edges run in a run of their own, since the sign-off command allows twelve bench
+# runs: the edges tiles come from their own seed, so that they equal the edges run's.
+# DOSE_MAX values for E = 0, where every corrected dose equals DOSE_MAX. Values of 2^k - 1
+# carry the rounding through each bit of the class, and 510 - 2^(k + 1) leaves one bit of
+# the all-ones test for saturation clear.
+DOSE_MAX_SWEEP = ([0, 1, 3, 7, 15, 31, 63, 127, 255, 170, 341]
+                  + [510 - 2 ** (bit + 1) for bit in range(8)] + [509, 510, 511])
+
+# starting doses of the excluded shots, whose class is the starting dose
+EXCLUDED_DOSES = [0, 1, 0x7F, 0x80, 0xFF, 0xAA, 0x55]
+
+# DOSE_MIN values for target 0, where every corrected dose equals DOSE_MIN
+DOSE_MIN_SWEEP = [1, 2, 129, 255, 256, 509, 510, 511]
+
+
+def run_class_limits(case, rng):
+    case.comment("core reset, then a tile on the reset values, where E = 0 gives DOSE_MAX = 511")
+    case.reset("core")
+    case.tile(2, 1, [pm.shot_word(5, 3, 15, 15, 0x3D), pm.shot_word(2 * 16 + 4, 3, 3, 3, 0xFE)], 0)
+
+    case.comment("DOSE_MAX from 0 to 511 with E = 0, shots out of row order and outside the columns excluded")
+    zero_exposure = dict(WORKLOAD_SET, back_weight=0, mid_weight=0, forward=0, dose_min=0)
+    case.program(zero_exposure)
+    for number, dose_max in enumerate(DOSE_MAX_SWEEP):
+        case.write(pm.REG_DOSE_MAX, dose_max)
+        words = [
+            pm.shot_word(rng.randrange(32), 16 + rng.randrange(16), rng.randrange(16), rng.randrange(16),
+                         rng.randint(1, 255)),
+            pm.shot_word(rng.randrange(32), rng.randrange(16), 7, 7, EXCLUDED_DOSES[number % len(EXCLUDED_DOSES)]),
+            pm.shot_word(2 * 16 + rng.randrange(16), 16 + 2, 3, 3, rng.randint(0, 255)),
+        ]
+        case.tile(2, 2, words, rng.randrange(4))
+
+    case.comment("DOSE_MIN above 0 with target 0, so that every dose is held at DOSE_MIN")
+    held = dict(WORKLOAD_SET, dose_max=0x1FF, targets=[0, 0, 0, 0])
+    case.program(held)
+    for dose_min in DOSE_MIN_SWEEP:
+        case.write(pm.REG_DOSE_MIN, dose_min)
+        case.tile(4, 2, row_shots(rng, 4, 2, 3, low_dose=16), rng.randrange(4))
+
+    case.comment("empty tile")
+    case.tile(8, 4, [], 1)
+    case.drain()
+
+    case.comment("corrected doses across the class range with DOSE_MIN 33, then twice the target")
+    words = row_shots(rng, 32, 8, 12)
+    words.insert(20, pm.shot_word(32 * 16 + 3, 16 + 5, 5, 5, 0xC9))
+    target = calibrated_target(WORKLOAD_SET, 32, 8, words, case.taps)
+    spread = dict(WORKLOAD_SET, dose_min=33, dose_max=0x1FF, targets=[target, 2 * target, target, target])
+    case.program(spread)
+    case.tile(32, 8, words, 0)
+    case.tile(32, 8, words, 1)
+    case.drain()
+    case.read(pm.REG_EXCLUDED)
+    case.read(pm.REG_TILES)
+
+
+def run_edges_class(case, rng):
+    run_edges(case, random.Random(RUNS["edges"][1]))
+    run_class_limits(case, rng)
+
+
 RUNS = {
     "workload": (run_workload, 101),
     "sizes": (run_sizes, 202),
     "counts": (run_counts, 303),
     "edges": (run_edges, 404),
+    "edges_class": (run_edges_class, 1313),
     "clustered": (run_clustered, 505),
     "straddled": (functools.partial(run_straddled, per_row=64, rows=63), 1111),
     "class_edge": (functools.partial(run_straddled, per_row=64, rows=64, figure="class_edge_tile_cycles"), 1212),

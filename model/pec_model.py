@@ -287,7 +287,8 @@ def tile_words(records, params, taps, discarded=False, trace=None):
     last = len(records) - 1
     for sequence, (record, dose) in enumerate(zip(records, final)):
         error = record.excluded or (sequence == last and discarded)
-        words.append(output_word(sequence, (dose >> 1) & 0xFF, last=sequence == last, error=error))
+        # ECO 1: class rounded to the nearest and held at 255
+        words.append(output_word(sequence, min(255, (dose + 1) >> 1), last=sequence == last, error=error))
     return words
 
 

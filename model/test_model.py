@@ -60,8 +60,8 @@ def test_one_shot_in_one_sample_tile():
     assert trace[1]["density"] == [[564]]
     assert trace[1]["exposure"] == [[158]]
     assert trace[1]["new"] == [141]
-    assert words == [pm.output_word(0, 70, last=True)]
-    assert words == [0x146000]
+    assert words == [pm.output_word(0, 71, last=True)]
+    assert words == [0x147000]
 
 
 # words and records
@@ -249,7 +249,7 @@ def test_passes_write_back_twice():
     assert trace[0]["doses"] == [shot.dose for shot in shots]
     assert trace[1]["doses"] == trace[0]["new"]
     assert trace[2]["doses"] == trace[1]["new"]
-    assert [pm.decode_output(word)["dose_class"] for word in words] == [(dose >> 1) & 0xFF for dose in trace[2]["new"]]
+    assert [pm.decode_output(word)["dose_class"] for word in words] == [min(255, (dose + 1) >> 1) for dose in trace[2]["new"]]
 
 
 # taps
@@ -603,7 +603,7 @@ def test_command_file_round_trip():
         "figure tile_cycles",
     ]
     expected, mismatches = pm.run_commands(lines)
-    assert pm.expected_lines(expected) == ["00146000", "flush"]
+    assert pm.expected_lines(expected) == ["00147000", "flush"]
     assert mismatches == []
     expected, mismatches = pm.run_commands(lines[:2] + ["reg R 1a 00000011"])
     assert len(mismatches) == 1
@@ -635,3 +635,85 @@ def test_throughput_model_matches_the_testbench(pattern, measured):
 def test_carry_keeps_straddled_tiles_at_the_floor():
     cycles, _ = raster_cycles.steady_cycles(raster_cycles.pattern_tiles("straddled"), carry=True)
     assert cycles <= 3 * 69 * 128 + 8
+
+
+# Class-limit tiles of the edges_class run: every word of the written case is checked against the
+# rounded class, and each targeted dose must occur.
+CLASS_TARGETS = ["odd new", "new 0", "new 1", "new 510", "new 511", "new at DOSE_MIN above 0",
+                 "excluded shot", "empty tile", "class changed from truncation"]
+
+
+class TracedEngine(pm.Engine):
+    def __init__(self, taps):
+        super().__init__(taps)
+        self.shots = []
+
+    # the corrected dose of every output word, in output order, None for an empty tile
+    def close_tile(self):
+        tile = self.tile
+        super().close_tile()
+        if not tile.records:
+            self.shots.append(None)
+            return
+        final = pm.run_passes(tile.records, tile.params, self.taps)
+        self.shots.extend(zip(tile.records, final, [tile.params] * len(final)))
+
+
+def rounded_class(dose):
+    return min(255, (dose + 1) >> 1)
+
+
+def class_target_counts(words, shots):
+    counts = dict.fromkeys(CLASS_TARGETS, 0)
+    wrong = []
+    if len(words) != len(shots):
+        wrong.append(f"{len(words)} words, {len(shots)} traced")
+    for index, (word, shot) in enumerate(zip(words, shots)):
+        dose_class = (word >> 12) & 0xFF
+        if shot is None:
+            if word != pm.EMPTY_TILE_WORD:
+                wrong.append(f"word {index} is {word:08x} for an empty tile")
+            counts["empty tile"] += 1
+            continue
+        record, new, tile_params = shot
+        if dose_class != rounded_class(new):
+            wrong.append(f"word {index} has class {dose_class} for a dose of {new}")
+        if dose_class != (new >> 1) & 0xFF:
+            counts["class changed from truncation"] += 1
+        if record.excluded:
+            if new != record.dose or dose_class != record.dose >> 1:
+                wrong.append(f"word {index} is an excluded shot with class {dose_class}")
+            counts["excluded shot"] += 1
+            continue
+        counts["odd new"] += new & 1
+        for value in (0, 1, 510, 511):
+            counts[f"new {value}"] += new == value
+        counts["new at DOSE_MIN above 0"] += 0 < tile_params.dose_min == new
+    return counts, wrong
+
+
+def traced_edges_class():
+    function, seed = gen_cases.RUNS["edges_class"]
+    case = gen_cases.Case("edges_class", 11)
+    case.engine = TracedEngine(11)
+    function(case, random.Random(seed))
+    path = os.path.join(gen_cases.ROOT, "tests", "cases", "edges_class", "expected.txt")
+    words = [int(line, 16) for line in pm.read_expected(path) if line != "flush"]
+    return words, case.engine.shots
+
+
+def test_class_limit_tiles_reach_every_target():
+    words, shots = traced_edges_class()
+    counts, wrong = class_target_counts(words, shots)
+    print(counts)
+    assert wrong == []
+    assert [target for target, count in counts.items() if not count] == []
+
+
+# the same count must reject words that carry release 1.2's truncated class
+def test_class_limit_count_rejects_truncated_classes():
+    words, shots = traced_edges_class()
+    truncated = [(word & ~(0xFF << 12)) | ((((shot[1] >> 1) & 0xFF) if shot else 0) << 12)
+                 for word, shot in zip(words, shots)]
+    _, wrong = class_target_counts(truncated, shots)
+    assert len(wrong) > 0

@@ -40,7 +40,7 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 top = "pec_engine_tb"
 files = ["tb/models/icg_cell.sv", "tb/pec_engine_tb.sv"]
 defines = ["GATE_WATCH"]
-plusargs = ["+test=edges"]
+plusargs = ["+test=edges_class"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -1,118 +1,0 @@
-include = "signoff/pec_engine.limits.toml"
-design = "eco/eco1/design.json"
-
-# ECO 1 on the narrow revision: the patched RTL, resynthesized, and the ECO on that revision's
-# release 1.2 database, which the ECO rules copy into build/eco1/narrow/start.
-[files]
-synth = "build/eco1/synth/pec_engine.v"
-def = "build/eco1/narrow/final/pec_engine.def"
-gds = "build/eco1/narrow/final/pec_engine.gds"
-
-[frozen]
-start = "build/eco1/narrow/start/pec_engine.def"
-keep = ["ports", "pins", "pin_order", "clock_tree", "placement"]
-# The old cones of the 16 changed registers, which the ECO stage sweeps (its changes.txt lists
-# them). The new cells, all named eco1_*, are no change to placement.
-except = [
-  "_057694_", "_057695_", "_057696_", "_057697_", "_057698_", "_057699_",
-  "_057700_", "_057929_", "_059197_", "_059200_", "_073023_", "_073024_",
-  "_073025_", "_073026_", "_073027_", "_073028_", "_073029_", "_074461_",
-  "_074462_", "_074463_", "_074464_", "_074465_", "_074466_", "_074467_",
-  "_074468_", "_081933_", "_087878_", "_087879_", "_087880_", "_087881_",
-  "_087882_", "_087883_", "_088463_", "_088464_", "rebuffer1414", "rebuffer2913",
-  "rebuffer2914", "rebuffer2915", "rebuffer2916", "rebuffer2917", "rebuffer2918", "rebuffer4497"
-]
-reason = "ECO 1 replaces the data cones of dose_out_data[19:12] and skid_word[19:12]; these 42 gates of the old cones drive nothing after it and are removed"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pec_engine_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pec_engine_shift.sdc"]
-
-[[macro]]
-name = "fakeram7_2048x39"
-model = ["tb/models/fakeram7_2048x39.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/fakeregfile_128x64.sv"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.sv"]
-
-# Unit clocks while idle. The design's bench may only use the ports, so this build watches the unit
-# clock gates through the project's cell model. Gate-level runs do not use it.
-[[extra_bench]]
-top = "pec_engine_tb"
-files = ["tb/models/icg_cell.sv", "tb/pec_engine_tb.sv"]
-defines = ["GATE_WATCH"]
-plusargs = ["+test=edges_eco1 +cases=build/eco1/src/tests/cases"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement"
-
-[[allow]]
-what = "unread_input"
-names = ["shot_in_data[14]", "shot_in_data[15]", "shot_in_data[26]", "shot_in_data[27]", "shot_in_data[28]", "shot_in_data[29]", "shot_in_data[30]", "shot_in_data[31]", "shot_in_data[40]", "shot_in_data[41]", "shot_in_data[42]", "shot_in_data[43]", "shot_in_data[44]", "shot_in_data[45]", "shot_in_data[46]", "shot_in_data[47]", "shot_in_data[56]", "shot_in_data[57]", "shot_in_data[58]", "shot_in_data[59]", "shot_in_data[60]", "shot_in_data[61]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the input word leaves these bits unused in every word type, and no register is wider than 16 bits"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset_sync.meta", "u_core_reset_sync.stable"]
-modes = ["func"]
-reason = "the core reset is asserted at once and released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-to = ["u_reg_reset_sync.meta", "u_reg_reset_sync.stable"]
-modes = ["func"]
-reason = "the register port reset is asserted at once and released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_reg_file.xfer_ack", "u_reg_port.state[1]"]
-reason = "request and acknowledge of a register access, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_port.xfer_addr", "u_reg_port.xfer_write", "u_reg_port.xfer_wdata"]
-reason = "held stable while the request is high; the core reads them only after its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_reg_file.xfer_rdata"]
-reason = "held stable while the acknowledge is high; the front end reads it only after its synchronized acknowledge"
-
-# narrow outline: 194.4 x 250.6 um at most, 56% utilization after the strip
-[[goal]]
-figure = "die_area_um2"
-max = 48716.7
-
-[[goal]]
-figure = "utilisation_pct"
-max = 56
-
-# power on the workload run: release 1.1's 113.66 mW less 10% of the 84.7 mW that the
-# instances draw (the 29.0 mW of fixed macro power stays)
-[[goal]]
-figure = "power_mw"
-max = 105.2
-
-# ECO 1: the new cones of 16 registers (111 cells in the synthesized netlist) with room for
-# their repair, and no start cell moved
-[[goal]]
-figure = "cells_added"
-max = 150
-
-[[goal]]
-figure = "cells_moved"
-max = 0
