@@ -77,11 +77,31 @@ repair_tie_fanout -separation 2 $TIEHI_CELL/H
 estimate_parasitics -placement
 repair_design
 
-# tie the new buffers and repair cells to the supplies
+# insert the spare groups
+source [file join $flow_dir spares.tcl]
+
+# tie the new buffers, repair cells and spares to the supplies
 global_connect
 
 # legal placement
 detailed_placement
+
+# lock the spares where legalization put them and list them
+set plan [open [report_file 3_place spares.tsv] w]
+puts $plan "# Spare cells as placed by flow/spares.tcl"
+puts $plan "instance\tmaster\tx_um\ty_um\torient\tgroup"
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp {^spare_(g[0-9]+)_} $name -> group]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lassign [$inst getLocation] x y
+  puts $plan [join [list $name [[$inst getMaster] getName] [format %.3f [expr {double($x) / $dbu}]] \
+    [format %.3f [expr {double($y) / $dbu}]] \
+    [string map {MXR90 FW MYR90 FE R0 N R90 W R180 S R270 E MY FN MX FS} [$inst getOrient]] $group] "\t"]
+}
+close $plan
 improve_placement
 check_placement -verbose
 

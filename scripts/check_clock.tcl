@@ -78,14 +78,25 @@ if {[info exists env(CLOCK_SPEF)] && $env(CLOCK_SPEF) ne ""} {
 }
 
 # sinks: register clock pins and every macro clock pin
+# Spare flops have their clock pin on a tie-low net and are left out. The spare check holds each
+# of them to that net.
 set sinks {}
 set sink_cells {}
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_g* [get_full_name $pin]]} {
+    incr spare_flops
+    continue
+  }
   dict set sinks [get_full_name $pin] flop
 }
 foreach cell [all_registers -cells] {
+  if {[string match spare_g* [get_full_name $cell]]} {
+    continue
+  }
   dict set sink_cells [get_full_name $cell] 1
 }
+puts "clock: $spare_flops spare flops left out of the sinks"
 foreach inst [get_cells -hierarchical -filter "ref_name =~ fake*"] {
   dict set sink_cells [get_full_name $inst] 1
   foreach name $MACRO_CLOCK_PINS {

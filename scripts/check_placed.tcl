@@ -26,8 +26,36 @@ read_def $env(PLACED_DEF)
 read_sdc constraints/pec_engine_$mode.sdc
 
 # report constraint gaps
+# Spare flops hold their clock pin on a tie-low net, so the unclocked list may name them and
+# nothing else. Any other gap is printed as the timer gives it.
 puts "check: constraints of mode $mode"
-check_setup -verbose
+with_output_to_variable gaps {check_setup -verbose}
+set spare_clocks 0
+set others {}
+set block_lines {}
+foreach line [split $gaps "\n"] {
+  if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.} $line]} {
+    set block_lines unclocked
+    continue
+  }
+  if {$block_lines eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match spare_g*_DFFHQNx*/CLK $pin]} {
+      incr spare_clocks
+    } else {
+      lappend others $pin
+    }
+    continue
+  }
+  set block_lines {}
+  if {$line ne ""} {
+    puts $line
+  }
+}
+if {[llength $others] > 0} {
+  puts "Warning: There are [llength $others] unclocked register/latch pins."
+  puts "  [join $others "\n  "]"
+}
+puts "check: $spare_clocks spare flop clock pins on their tie-low nets"
 
 set block [ord::get_db_block]
 set faults 0
