@@ -35,10 +35,10 @@ PIN_SHIFT ?= 0
     check-vt check-clock check-outline check-scan check-reset-x check-pins \
     check-vt-bad check-clock-bad check-outline-bad check-scan-bad check-reset-x-bad check-pins-bad
 
-checks: check-vt check-clock check-outline check-scan check-reset-x check-pins
+checks: check-vt check-clock check-outline check-scan check-reset-x check-pins check-spares
 
 # Each *-bad rule fails unless its check rejects the case under tests/cases.
-checks-bad: check-vt-bad check-clock-bad check-outline-bad check-scan-bad check-reset-x-bad check-pins-bad
+checks-bad: check-vt-bad check-clock-bad check-outline-bad check-scan-bad check-reset-x-bad check-pins-bad check-spares-bad
 
 check-layout-stage:
 	@test -n "$(CHECK_STAGE)" || { echo "checks: no layout DEF under $(LAYOUT_DIR)"; exit 1; }

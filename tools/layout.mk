@@ -7,7 +7,7 @@ LAYOUT_THREADS := $(THREADS)
 LAYOUT_TOOL := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 LAYOUT_HOOKS := tools/layout_hooks.tcl
 LAYOUT_COMMON := flow/setup.tcl flow/settings.tcl tools/layout.mk $(LAYOUT_HOOKS)
-LAYOUT_PROGRESS := ^(floorplan|macros|scan|pdn|place|cts|route|eco|final|load_stage|save_stage|figure):|ERROR|Error
+LAYOUT_PROGRESS := ^(floorplan|macros|scan|pdn|place|spares|cts|route|eco|final|load_stage|save_stage|figure):|ERROR|Error
 
 stage_db = $(LAYOUT_DIR)/$(1)/$(TOP).odb
 
@@ -32,7 +32,7 @@ $(call stage_db,2_pdn): $(call stage_db,1_floorplan) flow/pdn.tcl $(LAYOUT_COMMO
 	rm -rf $(LAYOUT_DIR)/2_pdn
 	$(call layout_stage,2_pdn,pdn)
 
-$(call stage_db,3_place): $(call stage_db,2_pdn) flow/place.tcl flow/scan.tcl $(LAYOUT_COMMON)
+$(call stage_db,3_place): $(call stage_db,2_pdn) flow/place.tcl flow/spares.tcl flow/scan.tcl $(LAYOUT_COMMON)
 	rm -rf $(LAYOUT_DIR)/3_place
 	$(call layout_stage,3_place,place)
 

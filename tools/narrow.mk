@@ -148,7 +148,7 @@ narrow-equivalence: $(NARROW_EQ_PASS)
 
 narrow-checks: $(NARROW_GDS)
 	$(MAKE) -k check-vt check-clock check-outline check-scan check-reset-x check-pins $(NARROW_CHECK_VARS) PIN_SHIFT=$(NARROW_STRIP)
-	$(MAKE) narrow-check-pins
+	$(MAKE) narrow-check-pins narrow-check-spares
 
 narrow-checks-bad: narrow-check-pins-bad narrow-check-outline-bad
 

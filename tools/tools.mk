@@ -39,6 +39,7 @@ space := $(empty) $(empty)
 -include tools/checks.mk
 -include tools/narrow.mk
 -include tools/views.mk
+-include tools/spares.mk
 
 # synthesis
 $(SYNTH_NETLIST): $(SYNTH_STAMP)

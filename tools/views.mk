@@ -16,7 +16,7 @@ NARROW_LAYOUT_FINAL := $(or $(NARROW_DIR),$(BUILD)/narrow)/final
 
 # The views follow the content of the routed layout, not its dates, so that a layout stamp that
 # only moved does not send make back through place and route. A layout that is missing is built.
-view_goals := $(filter views views-base views-narrow views-eco1 $(VIEWS_DIR)/%,$(MAKECMDGOALS))
+view_goals := $(filter views views-base views-narrow $(VIEWS_DIR)/%,$(MAKECMDGOALS))
 
 # $(1) revision, $(2) final layout folder
 define view_rules
@@ -99,14 +99,10 @@ endef
 
 $(eval $(call view_rules,$(TOP),$(BASE_LAYOUT_FINAL)))
 $(eval $(call view_rules,$(TOP)_narrow,$(NARROW_LAYOUT_FINAL)))
-$(eval $(call view_rules,$(TOP)_eco1,$(BUILD)/eco1/base/final))
-$(eval $(call view_rules,$(TOP)_narrow_eco1,$(BUILD)/eco1/narrow/final))
 
-.PHONY: views views-base views-narrow views-eco1
+.PHONY: views views-base views-narrow
 
-views: views-base views-narrow views-eco1
-
-views-eco1: $($(TOP)_eco1_TARGETS) $($(TOP)_narrow_eco1_TARGETS)
+views: views-base views-narrow
 
 views-base: $($(TOP)_TARGETS)
 

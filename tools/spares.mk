@@ -1,0 +1,63 @@
+# Paihia-PEC spare cell checks and tables
+
+SPARES_PLAN = $(LAYOUT_DIR)/3_place/spares.tsv
+SPARES_CHAINS = $(LAYOUT_DIR)/3_place/scan_chains.tsv
+SPARES_BASE_DEF = $(LAYOUT_DIR)/3_place/$(TOP).def
+SPARES_NARROW_DEF = $(NARROW_DIR)/final/$(TOP).def
+SPARES_LOGS = $(BUILD)/checks/spares
+SPARES_BAD = $(BUILD)/checks/spares_bad
+SPARES_BAD_CASES := moved rewired group_removed
+
+# Expand late, because narrow_setting and its settings file come from narrow.mk.
+SPARE_EAST_LIMIT = $(call narrow_setting,$$NARROW_DIE_WIDTH - $$CORE_MARGIN)
+
+# $(1) plan, $(2) scan chain list
+spares_check_args = --plan $(1) --chains $(2) --lef $(LAYOUT_LEFS) --east-limit $(SPARE_EAST_LIMIT)
+
+.PHONY: check-spares narrow-check-spares check-spares-bad spare-tables
+
+# check the latest base stage against the plan from placement
+check-spares: check-layout-stage
+	@echo "checks: spare cells of the $(CHECK_STAGE) layout"
+	mkdir -p $(SPARES_LOGS)
+	python3 scripts/check_spares.py $(CHECK_DEF) $(call spares_check_args,$(SPARES_PLAN),$(SPARES_CHAINS)) 2>&1 \
+	    | tee $(SPARES_LOGS)/$(CHECK_STAGE).log
+	test "$$(tail -1 $(SPARES_LOGS)/$(CHECK_STAGE).log)" = "spares: passed"
+
+# check the narrow revision against the plan of its base
+narrow-check-spares: $(call narrow_db,final)
+	@echo "narrow: spare cells of $(SPARES_NARROW_DEF)"
+	mkdir -p $(SPARES_LOGS)
+	python3 scripts/check_spares.py $(SPARES_NARROW_DEF) \
+	    $(call spares_check_args,$(NARROW_BASE_DIR)/3_place/spares.tsv,$(NARROW_BASE_DIR)/3_place/scan_chains.tsv) 2>&1 \
+	    | tee $(SPARES_LOGS)/narrow_final.log
+	test "$$(tail -1 $(SPARES_LOGS)/narrow_final.log)" = "spares: passed"
+
+# Each broken copy must end the check with status 1 and the FAIL lines listed in its .expect file.
+check-spares-bad:
+	@echo "checks: the spare check must reject broken copies of $(SPARES_BASE_DEF)"
+	rm -rf $(SPARES_BAD)
+	python3 scripts/make_spares_bad.py $(SPARES_BASE_DEF) $(SPARES_PLAN) $(SPARES_BAD) --lef $(LAYOUT_LEFS)
+	failed=0; \
+	for case in $(SPARES_BAD_CASES); do \
+	    log=$(SPARES_BAD)/$$case.log; \
+	    status=0; \
+	    python3 scripts/check_spares.py $(SPARES_BAD)/$$case.def \
+	        $(call spares_check_args,$(SPARES_PLAN),$(SPARES_CHAINS)) > $$log 2>&1 || status=$$?; \
+	    echo "checks: $$case.def ended with status $$status"; \
+	    grep -h "^FAIL" $$log | cut -c1-160; \
+	    test $$status = 1 || failed=1; \
+	    test -s $(SPARES_BAD)/$$case.expect || failed=1; \
+	    while read -r expected; do \
+	        grep -q "^$$expected (" $$log || { echo "checks: no '$$expected' line for $$case.def"; failed=1; }; \
+	    done < $(SPARES_BAD)/$$case.expect; \
+	done; \
+	test $$failed = 0
+
+# write the hand-off tables of both final layouts
+spare-tables:
+	@echo "spares: tables of the base and narrow final layouts"
+	python3 scripts/spare_table.py $(LAYOUT_DIR)/final/$(TOP).def --lef $(LAYOUT_LEFS) \
+	    --out doc/spares_base.csv --source $(LAYOUT_DIR)/final/$(TOP).def
+	python3 scripts/spare_table.py $(SPARES_NARROW_DEF) --lef $(LAYOUT_LEFS) \
+	    --out doc/spares_narrow.csv --source $(SPARES_NARROW_DEF)
