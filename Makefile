@@ -78,7 +78,7 @@ ci-floorplan: layout-check layout-check-bad layout-check-outline-bad
 # The stage that the target checks read is found when make starts, so they run in a make of their own.
 ci-checks: place
 	@echo "ci: target checks on the placed design and their failing inputs"
-	$(MAKE) -k checks-bad check-vt check-scan check-reset-x check-pins
+	$(MAKE) -k checks-bad check-vt check-scan check-reset-x check-pins check-spares
 
 ci-model:
 	@echo "ci: reference model and generated cases"
