@@ -500,3 +500,102 @@ Insertion delay is at most 350 ps at the slow corner to every flop and macro
 clock pin. On release 1.2's base (commit ``2a84fd7``, the project's clock
 check) the range is 230.4 to 280.6 ps at SS, with 50.3 ps of skew; the latest
 sinks are macro clock pins behind their access gates.
+
+Spare cells
+-----------
+
+Revision B carries spare cells, so that a later change can be made in the
+metal layers alone. The spares serve such changes, not the function: no
+spare drives anything, and every input of a spare is held low.
+
+Mix. Each group holds the 17 cells below, all LVT. LVT is the flavour of
+most of the logic and of 108 of the 111 cells that ECO 1 added, and the
+spares take no SLVT cell, so the SLVT share can only fall. The gates are the
+kinds that ECO 1's cone was built from (33 inverters, OR2, AND2, OA22, AO and
+OA gates of two and three inputs, one XOR2) and those that a metal-only fix
+usually needs.
+
+=========== ===== ===== ===========================================================
+cell        count sites use
+=========== ===== ===== ===========================================================
+TIELOx1     1     3     drives the group's tie-low net, which holds every spare input
+TIEHIx1     1     3     a constant one for a fix that needs it, output open
+INVx1       2     3     inversion, the commonest cell of ECO 1's cone
+INVx2       1     4     inversion of a heavier load
+BUFx2       1     5     hold or slew repair
+BUFx4       1     7     a long or heavily loaded net (the port buffers' drive)
+NAND2x1     1     6     gating
+NOR2x1      1     6     gating
+AND2x2      1     6     an enable (ECO 1 used seven)
+OR2x2       1     6     a select term (ECO 1 used 15)
+AOI21x1     1     8     an and-or term, inverted
+OAI21x1     1     8     an or-and term, inverted
+AOI22x1     1     10    a 2:1 select, inverted (ECO 1's hold select used OA22)
+OAI22x1     1     10    a 2:1 select, inverted
+XOR2x2      1     11    an incrementer or parity bit (ECO 1 used one)
+DFFHQNx1    1     20    one pipeline stage
+=========== ===== ===== ===========================================================
+
+A group is 119 sites (6.43 um of row) and 1.735 um2.
+
+Places. Groups lie on a staggered lattice of 20 um pitch, at the points
+(i, j) x 20 um from the core's corner with i + j even, wherever the 20 x 20
+um window around a point holds logic (standard cells on at least 5% of its
+free rows). Every cell in open rows is then at most 20 um (Manhattan) from a
+lattice point. The pitch follows the data flow. Shot records leave the store
+down its two 10 um channels, the rasterizer and the carry store work in the
+south-west band around the row buffer's 12 um channel, the column filter's
+adder trees fill the 24 um channel between the line-buffer stacks, and the
+row filter, the updater and the output lie east of them. A unit's pipeline
+registers thus lie across bands and channels 10 to 25 um wide, and a 20 um
+pitch puts a group in or beside each of them, so that a fix in one stage
+takes a spare without crossing a macro. Rows that hold no logic (much of the
+south-east, which the 50% utilization leaves free) get no group.
+
+The other lattice points (i + j odd) take a group where the placed standard
+cells fill at least 40% of the window's free rows, against about a quarter
+on average. These fall over the carry store in the south-west band, the
+column and row filters, the updater, the register file and the store's read
+logic. A point that falls into a keep-out moves to the nearest free place
+within half a pitch, and is dropped if there is none. Last, wherever a
+standard cell of the global placement is still more than 22 um from a group,
+a group is put at the free place nearest to it, mostly beside the macros and
+along the edges. The 3 um between this reach and the 25 um bound is left for
+the cells' sampling on a 1 um grid, for legalization, which moved no group's
+centre by more than 1.0 um in the release 1.4 layout (run record "Release
+1.4: revision B"), and for the buffers that the tree and repair add later.
+
+Keep-outs are the macro halos (1 um) with 0.5 um more, 4 um along the core
+edges, which keeps the pin access and the port buffers clear, and
+everything east of the narrow revision's core edge (193.32 um) less the same
+4 um, so that the narrow revision keeps every group where the base put it.
+
+Ties. The groups are inserted after global placement, scan stitching and
+electrical repair. Every input of a spare, the flop's D and CLK included, is
+on its group's tie-low net (``spare_gNN_lo``), and every output is open. The
+gates, the tie cells and the tie nets are dont_touch. The flops are left
+free of dont_touch so as not to stop the tree builder. They are never clocked
+and are in no scan chain, since the chains are stitched before the spares
+exist. Once legalized, every spare is locked, so that the tree, repair, the
+ECO stage and the narrow ECO neither size, move nor remove one.
+
+Names. A spare is named ``spare_gNN_CELL_K`` (group NN, cell type without its
+flavour suffix, K counting from 0), for example ``spare_g07_NAND2x1_0``. The
+groups are numbered from the south-west, row by row. The tables of each
+revision's spares (instance, master, place, group) are written from the final
+DEF, in ``doc/spares_base.csv`` and ``doc/spares_narrow.csv``.
+
+Amount. The spares must take 1% to 2% of the standard-cell area (release
+1.3: 8,798 um2), and the utilization after placement, spares counted, must
+stay within the floorplan check's band of 49.5% to 50.5%.
+
+To use a spare, take its input pins off the tie-low net and connect them to
+the nets of the fix, keep the other inputs of the group on the tie net, and
+route only the changed nets.
+
+The spare check holds each revision to the plan that placement writes: every
+planned spare present, unmoved and unresized, every input on its own group's
+tie net and every output open, none in a chain, on a clock net or in the east
+strip, and every standard cell within 25 um (Manhattan, centre to centre) of
+a complete group. The clock check leaves the spare flops out of its sinks,
+and the placed-design check allows unclocked clock pins on spare flops only.

@@ -21,7 +21,10 @@ gui::set_display_controls "Instances/Physical/*" visible false
 # The wires are hidden then, so that the cells show.
 if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
   gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Instances/StdCells/*" visible false
+  # Keep the other cells in view where PICTURE_CONTEXT is set, for marks spread over the core.
+  if {![info exists ::env(PICTURE_CONTEXT)] || $::env(PICTURE_CONTEXT) eq ""} {
+    gui::set_display_controls "Instances/StdCells/*" visible false
+  }
   set found [select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0]
   puts "picture: highlighted $found instances matching $::env(PICTURE_HIGHLIGHT)"
   if {$found == 0} {

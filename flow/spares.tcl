@@ -62,19 +62,39 @@ proc spare_inside {x y boxes} {
   return 0
 }
 
-# sample the rows that can hold cells
-set samples {}
+# standard cells of the global placement, with their areas
+set cell_points {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend cell_points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
+    [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]]
+}
+
+# sample the free rows, and bin the standard cells finely as the places to cover
+set free_rows {}
 for {set x [expr {$core_x0 + $SPARE_SAMPLE_STEP / 2.0}]} {$x < $core_x1} {set x [expr {$x + $SPARE_SAMPLE_STEP}]} {
   for {set y [expr {$core_y0 + $SPARE_SAMPLE_STEP / 2.0}]} {$y < $core_y1} {set y [expr {$y + $SPARE_SAMPLE_STEP}]} {
     if {![spare_inside $x $y $macro_boxes]} {
-      lappend samples [list $x $y]
+      lappend free_rows [list $x $y]
     }
   }
 }
-
-# Places a group may take are sampled twice as finely, so that narrow gaps beside macros get some.
-set candidates {}
 set step [expr {$SPARE_SAMPLE_STEP / 2.0}]
+set occupied {}
+foreach point $cell_points {
+  lassign $point x y
+  set column [expr {int(($x - $core_x0) / $step)}]
+  set row [expr {int(($y - $core_y0) / $step)}]
+  dict set occupied [list [expr {$core_x0 + ($column + 0.5) * $step}] [expr {$core_y0 + ($row + 0.5) * $step}]] 1
+}
+set samples [dict keys $occupied]
+
+# Places a group may take are sampled as finely, so that narrow gaps beside macros get some.
+set candidates {}
 for {set x $centre_x0} {$x <= $centre_x1} {set x [expr {$x + $step}]} {
   for {set y $centre_y0} {$y <= $centre_y1} {set y [expr {$y + $step}]} {
     if {![spare_inside $x $y $group_keepouts]} {
@@ -97,17 +117,6 @@ proc spare_nearest {x y points} {
   return [list $best $best_distance]
 }
 
-# standard-cell area around each point, from the global placement
-set cell_points {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
-    continue
-  }
-  set box [$inst getBBox]
-  lappend cell_points [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] \
-    [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]]
-}
 proc spare_window_utilization {x y size cell_points samples step} {
   set half [expr {$size / 2.0}]
   set area 0.0
@@ -127,8 +136,9 @@ proc spare_window_utilization {x y size cell_points samples step} {
   return [expr {$free > 0 ? $area / ($free * $step * $step) : 0.0}]
 }
 
-# Lattice points with an even index sum take a group each. The odd ones take one only where
-# the logic is dense. A point in a keep-out moves to the nearest free place within half a pitch.
+# Lattice points with an even index sum take a group where there is logic around them, the odd
+# ones only where the logic is dense. A point in a keep-out moves to the nearest free place
+# within half a pitch.
 set groups {}
 set lattice_count 0
 set dense_count 0
@@ -138,13 +148,10 @@ for {set column 0} {$column < $columns} {incr column} {
   for {set row 0} {$row < $rows} {incr row} {
     set x [expr {$core_x0 + ($column + 0.5) * $SPARE_PITCH}]
     set y [expr {$core_y0 + ($row + 0.5) * $SPARE_PITCH}]
-    set dense 0
-    if {($column + $row) % 2 == 1} {
-      set utilization [spare_window_utilization $x $y $SPARE_PITCH $cell_points $samples $SPARE_SAMPLE_STEP]
-      if {$utilization < $SPARE_DENSE_UTILIZATION} {
-        continue
-      }
-      set dense 1
+    set utilization [spare_window_utilization $x $y $SPARE_PITCH $cell_points $free_rows $SPARE_SAMPLE_STEP]
+    set dense [expr {($column + $row) % 2 == 1}]
+    if {$utilization < ($dense ? $SPARE_DENSE_UTILIZATION : $SPARE_MIN_UTILIZATION)} {
+      continue
     }
     lassign [spare_nearest $x $y $candidates] place distance
     if {$place eq {} || $distance > $SPARE_PITCH / 2.0} {
@@ -160,14 +167,16 @@ for {set column 0} {$column < $columns} {incr column} {
   }
 }
 
-# add groups where a row is still out of reach
+# add groups where a standard cell is still out of reach
+set reach {}
+foreach sample $samples {
+  lappend reach [lindex [spare_nearest {*}$sample $groups] 1]
+}
 set repair_count 0
 while 1 {
-  set worst {}
   set worst_distance 0.0
-  foreach sample $samples {
-    lassign $sample x y
-    set distance [lindex [spare_nearest $x $y $groups] 1]
+  set worst {}
+  foreach sample $samples distance $reach {
     if {$distance > $worst_distance} {
       set worst $sample
       set worst_distance $distance
@@ -177,11 +186,18 @@ while 1 {
     break
   }
   lassign [spare_nearest {*}$worst $candidates] place distance
-  if {$place eq {} || $distance > $SPARE_REACH || [lsearch -exact $groups [concat $place gap]] >= 0} {
-    error "spares: no group can reach the row at $worst"
+  if {$place eq {} || $distance > $SPARE_REACH} {
+    error "spares: no group can reach the cells at $worst"
   }
   lappend groups [concat $place gap]
   incr repair_count
+  lassign $place new_x new_y
+  set updated {}
+  foreach sample $samples distance $reach {
+    lassign $sample x y
+    lappend updated [expr {min($distance, abs($x - $new_x) + abs($y - $new_y))}]
+  }
+  set reach $updated
 }
 puts "spares: [llength $groups] groups, $lattice_count on the lattice, $dense_count for dense logic, $repair_count to close gaps, worst reach [format %.1f $worst_distance] um"
 
