@@ -14,7 +14,7 @@ SPARE_EAST_LIMIT = $(call narrow_setting,$$NARROW_DIE_WIDTH - $$CORE_MARGIN)
 # $(1) plan, $(2) scan chain list
 spares_check_args = --plan $(1) --chains $(2) --lef $(LAYOUT_LEFS) --east-limit $(SPARE_EAST_LIMIT)
 
-.PHONY: check-spares narrow-check-spares check-spares-bad spare-tables
+.PHONY: check-spares narrow-check-spares check-spares-bad spare-tables spare-picture
 
 # check the latest base stage against the plan from placement
 check-spares: check-layout-stage
@@ -61,3 +61,11 @@ spare-tables:
 	    --out doc/spares_base.csv --source $(LAYOUT_DIR)/final/$(TOP).def
 	python3 scripts/spare_table.py $(SPARES_NARROW_DEF) --lef $(LAYOUT_LEFS) \
 	    --out doc/spares_narrow.csv --source $(SPARES_NARROW_DEF)
+
+# draw the spare groups on the base's final layout
+spare-picture: $(LAYOUT_DIR)/final/$(TOP).odb flow/picture.tcl
+	@echo "spares: picture of the groups on $(LAYOUT_DIR)/final"
+	PICTURE_DEF=$(LAYOUT_DIR)/final/$(TOP).def PICTURE_PNG=doc/spares_base.png PICTURE_HIGHLIGHT='spare_*' PICTURE_CONTEXT=1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl > $(LAYOUT_DIR)/final/spare_picture.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/final/spare_picture.log; exit 1; }
+	grep "picture: highlighted" $(LAYOUT_DIR)/final/spare_picture.log
