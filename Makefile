@@ -88,6 +88,8 @@ ci-macros:
 	@echo "ci: macro wrapper testbench and its faults"
 	tests/unit/macros/run.sh tests
 	tests/unit/macros/run.sh faults
+	@echo "ci: updater unit testbench"
+	OUT=$(abspath $(BUILD))/unit_updater tests/unit/updater/run.sh
 
 # The base is laid out first and the narrow revision as an ECO on it. The two are signed off side
 # by side. The project's own checks cover the targets that the sign-off command does not measure,

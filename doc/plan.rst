@@ -508,12 +508,13 @@ Revision B carries spare cells, so that a later change can be made in the
 metal layers alone. The spares serve such changes, not the function: no
 spare drives anything, and every input of a spare is held low.
 
-Mix. Each group holds the 17 cells below, all LVT. LVT is the flavour of
-most of the logic and of 108 of the 111 cells that ECO 1 added, and the
-spares take no SLVT cell, so the SLVT share can only fall. The gates are the
-kinds that ECO 1's cone was built from (33 inverters, OR2, AND2, OA22, AO and
-OA gates of two and three inputs, one XOR2) and those that a metal-only fix
-usually needs.
+Mix. Each group holds the 18 cells below, all RVT. RVT is the flavour of two
+thirds of the block's cells and of 99 of the 111 cells that ECO 1 added in
+release 1.3's layout, and the spares take no SLVT cell, so the SLVT share can
+only fall. The gates are the kinds that ECO 1's cone was built from (33
+inverters, OR2, AND2, OA22, AO and OA gates of two and three inputs, one
+XOR2) and those that a metal-only fix usually needs. The flop is a scan flop,
+so that a pipeline stage added later can join a chain by metal.
 
 =========== ===== ===== ===========================================================
 cell        count sites use
@@ -533,10 +534,14 @@ OAI21x1     1     8     an or-and term, inverted
 AOI22x1     1     10    a 2:1 select, inverted (ECO 1's hold select used OA22)
 OAI22x1     1     10    a 2:1 select, inverted
 XOR2x2      1     11    an incrementer or parity bit (ECO 1 used one)
-DFFHQNx1    1     20    one pipeline stage
+XNOR2x2     1     11    a compare bit
+SDFHx1      1     25    one pipeline stage, scan flop with SE and SI tied low
 =========== ===== ===== ===========================================================
 
-A group is 119 sites (6.43 um of row) and 1.735 um2.
+A group is 135 sites (7.29 um of row) and 1.968 um2. It serves a fix of a
+few gates. A larger one draws on the neighbouring groups too: at the
+updater, a fix of ECO 1's size (about eight each of XOR2, AND2 and OR2)
+would take the gates of eight groups, the farthest about 45 um away.
 
 Places. Groups lie on a staggered lattice of 20 um pitch, at the points
 (i, j) x 20 um from the core's corner with i + j even, wherever the 20 x 20
@@ -554,9 +559,11 @@ south-east, which the 50% utilization leaves free) get no group.
 
 The other lattice points (i + j odd) take a group where the placed standard
 cells fill at least 40% of the window's free rows, against about a quarter
-on average. These fall over the carry store in the south-west band, the
-column and row filters, the updater, the register file and the store's read
-logic. A point that falls into a keep-out moves to the nearest free place
+on average. These fall over the row buffer's carry store and the
+rasterizer in the south-west band, the column and row filters, the
+sequencer and the register file, the updater, the exposure window and the
+store's read logic. The dose output has none, because it lies in the east
+strip, and the groups along the strip's edge serve it. A point that falls into a keep-out moves to the nearest free place
 within half a pitch, and is dropped if there is none. Last, wherever a
 standard cell of the global placement is still more than 22 um from a group,
 a group is put at the free place nearest to it, mostly beside the macros and
@@ -574,7 +581,8 @@ Ties. The groups are inserted after global placement, scan stitching and
 electrical repair. Every input of a spare, the flop's D and CLK included, is
 on its group's tie-low net (``spare_gNN_lo``), and every output is open. The
 gates, the tie cells and the tie nets are dont_touch. The flops are left
-free of dont_touch so as not to stop the tree builder. They are never clocked
+free of dont_touch so as not to stop the tree builder, and nothing sizes them
+because no timing path reaches them. They are never clocked
 and are in no scan chain, since the chains are stitched before the spares
 exist. Once legalized, every spare is locked, so that the tree, repair, the
 ECO stage and the narrow ECO neither size, move nor remove one.
@@ -591,11 +599,17 @@ stay within the floorplan check's band of 49.5% to 50.5%.
 
 To use a spare, take its input pins off the tie-low net and connect them to
 the nets of the fix, keep the other inputs of the group on the tie net, and
-route only the changed nets.
+route only the changed nets. Rename every spare that the fix uses out of
+``spare_g*`` and take it out of the spare table, because the checks below
+leave cells of that name out of the clock and scan rules and hold them to
+their tie net instead.
 
 The spare check holds each revision to the plan that placement writes: every
-planned spare present, unmoved and unresized, every input on its own group's
-tie net and every output open, none in a chain, on a clock net or in the east
-strip, and every standard cell within 25 um (Manhattan, centre to centre) of
-a complete group. The clock check leaves the spare flops out of its sinks,
-and the placed-design check allows unclocked clock pins on spare flops only.
+planned spare present, locked, unmoved and unresized, every input on its own
+group's tie net and every output open, none in a chain, on a clock net or
+past the narrow revision's endcaps (x = 193.212 um), every standard cell
+within 25 um (Manhattan, centre to centre) of a complete group, and the
+spares' area within 1% to 2% of release 1.3's standard-cell area. The clock
+check leaves the spare flops out of its sinks, the floorplan check leaves
+them out of the chains, and the placed-design check allows unclocked clock
+pins on spare flops only.

@@ -62,6 +62,9 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
                  [expr {min([lindex $area 3], [lindex $box 3] / $dbu + $margin)}]]
   set resolution 0.05
 }
+if {[info exists ::env(PICTURE_RESOLUTION)] && $::env(PICTURE_RESOLUTION) ne ""} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
 puts "picture: area $area um at $resolution um a pixel"
 save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"

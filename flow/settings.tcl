@@ -195,10 +195,10 @@ set GPL_ROUTABILITY_DRIVEN 1
 # spare cells, one group of this mix at each point of a staggered lattice, and at the
 # lattice's other points where the placed logic is dense; the plan's section on spare cells
 # derives the mix, the pitch and the reach
-set SPARE_FLAVOR L
+set SPARE_FLAVOR R
 set SPARE_MIX {
   TIELOx1 1 TIEHIx1 1 INVx1 2 INVx2 1 BUFx2 1 BUFx4 1 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1
-  AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x2 1 DFFHQNx1 1
+  AOI21x1 1 OAI21x1 1 AOI22x1 1 OAI22x1 1 XOR2x2 1 XNOR2x2 1 SDFHx1 1
 }
 set SPARE_PITCH 20.0
 set SPARE_REACH 22.0

@@ -83,10 +83,14 @@ for {set x [expr {$core_x0 + $SPARE_SAMPLE_STEP / 2.0}]} {$x < $core_x1} {set x 
     }
   }
 }
+# Global placement leaves some cells over macros, which legalization moves out, so they are skipped.
 set step [expr {$SPARE_SAMPLE_STEP / 2.0}]
 set occupied {}
 foreach point $cell_points {
   lassign $point x y
+  if {[spare_inside $x $y $macro_boxes]} {
+    continue
+  }
   set column [expr {int(($x - $core_x0) / $step)}]
   set row [expr {int(($y - $core_y0) / $step)}]
   dict set occupied [list [expr {$core_x0 + ($column + 0.5) * $step}] [expr {$core_y0 + ($row + 0.5) * $step}]] 1
@@ -256,8 +260,8 @@ foreach group $groups {
       }
     }
 
-    # Flops stay free of dont_touch, which would stop the tree builder.
-    if {![string match DFF* $cell]} {
+    # Leave the flop free of dont_touch, so that the tree builder never meets one.
+    if {![string match SDF* $cell]} {
       $inst setDoNotTouch 1
     }
   }

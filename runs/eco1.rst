@@ -79,16 +79,14 @@ changed; sign-off's ``frozen`` (which keeps the clock tree) and ``clocks``
 passed, and the insertion check gives 230.4 to 280.7 ps at SS on both ECO
 revisions, against 230.4 to 280.6 ps before.
 
-.. figure:: ../doc/eco1_base.png
-   :width: 100%
-
-   The 111 new cells of ECO 1 on the base (highlighted), with the macros, on
-   the box around the new cells; wires and the other cells are hidden. Drawn
-   by ``flow/picture.tcl`` with ``PICTURE_HIGHLIGHT='eco1_*'`` (the rule
-   ``make eco1-pictures``) from the final DEF of the clean ``make signoff`` of
-   ``ce92a53``. Most new cells sit in two groups: west of the column filter's
-   lines, near the updater's result registers that the cones start from, and
-   east of them, near the output registers.
+A picture of the 111 new cells on the base (highlighted, with the macros, on
+the box around the new cells) was drawn by ``flow/picture.tcl`` with
+``PICTURE_HIGHLIGHT='eco1_*'`` (the rule ``make eco1-pictures``) from the
+final DEF of the clean ``make signoff`` of ``ce92a53``. It was committed as
+``doc/eco1_base.png`` with its rule in ``7b6b160`` and ``d6bafc6``, and left
+main with ECO 1's rules in release 1.4. Most new cells sit in two groups: west of the column filter's
+lines, near the updater's result registers that the cones start from, and
+east of them, near the output registers.
 
 Before and after
 ----------------

@@ -504,14 +504,15 @@ def check_scan(report, design, cells, settings, chain_file):
             report.check(f"{clock} chains balanced", max(lengths) - min(lengths) <= 1, " ".join(map(str, lengths)))
 
     on_chain = collections.Counter(name for _, order, _ in traced.values() for name in order)
-    scan_flops = [name for name, entry in components.items() if entry["master"].startswith("SDF")]
+    # Spare flops stay off the chains; the spare check holds every pin of theirs to a tie net.
+    scan_flops = [name for name, entry in components.items() if entry["master"].startswith("SDF")
+                  and not name.startswith("spare_g")]
     missing = [name for name in scan_flops if on_chain[name] != 1]
-    report.check("every scan flop on exactly one chain", not missing,
+    report.check("every scan flop but the spares on exactly one chain", not missing,
                  f"{len(missing)} not, such as {missing[0]}" if missing else f"{len(scan_flops)} flops")
-    # Spare flops are plain and unclocked; the spare check holds them to their plan.
     plain = [name for name, entry in components.items() if entry["master"].startswith("DFF")
-             and not (sync_pattern and sync_pattern.search(name)) and not name.startswith("spare_g")]
-    report.check("only synchronizer stages and spares stay plain flops", not plain,
+             and not (sync_pattern and sync_pattern.search(name))]
+    report.check("only synchronizer stages stay plain flops", not plain,
                  f"{len(plain)} others, such as {plain[0]}" if plain else "none other")
 
     if chain_file:

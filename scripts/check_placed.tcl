@@ -39,7 +39,7 @@ foreach line [split $gaps "\n"] {
     continue
   }
   if {$block_lines eq "unclocked" && [regexp {^\s+(\S+)$} $line -> pin]} {
-    if {[string match spare_g*_DFFHQNx*/CLK $pin]} {
+    if {[string match spare_g*_SDFHx*/CLK $pin]} {
       incr spare_clocks
     } else {
       lappend others $pin

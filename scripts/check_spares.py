@@ -8,7 +8,7 @@ import sys
 import time
 from collections import defaultdict
 
-SPARE_NAME = re.compile(r"^spare_(g\d\d)_([A-Za-z0-9]+)_(\d+)$")
+SPARE_NAME = re.compile(r"^spare_(g\d+)_([A-Za-z0-9]+)_(\d+)$")
 LEFT_OUT = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PLAN_COLUMNS = ["instance", "master", "x_um", "y_um", "orient", "group"]
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -508,6 +508,8 @@ def check(options):
                   f"{len(moved)} moved")
     report.result("spare masters", resized, f"{len(present) - len(resized)} as planned",
                   f"{len(resized)} resized")
+    loose = sorted(f"{name} {layout.components[name][1]}" for name in present if layout.components[name][1] != "FIXED")
+    report.result("spares locked", loose, f"{len(present)} FIXED", f"{len(loose)} not FIXED")
 
     # look for spares the plan lacks
     unplanned = sorted(name for name in layout.components if name.startswith("spare_") and name not in plan)
@@ -564,6 +566,13 @@ def check(options):
                   f"{len(far) if centres and cells else len(cells)} of {len(cells) + len(unplaced)} standard cells "
                   f"beyond {options.reach:g} um, {len(complete)} of {len(groups)} groups complete")
 
+    # hold the amount to its share of the reference cell area
+    share = 100.0 * spare_area / options.area_reference
+    low, high = options.area_share
+    report.result("amount", [] if low <= share <= high else [f"{share:.2f}%"],
+                  f"{spare_area:.2f} um2, {share:.2f}% of {options.area_reference:g} um2, band {low:g}% to {high:g}%",
+                  f"{spare_area:.2f} um2 is {share:.2f}% of {options.area_reference:g} um2, outside {low:g}% to {high:g}%")
+
     print(f"spares: {len(groups)} groups, {len(plan)} cells, {spare_area:.2f} um2, "
           f"worst coverage distance {worst:.2f} um at {unescape(worst_cell)}")
     return 1 if report.failed else 0
@@ -577,6 +586,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--east-limit", type=float, required=True, help="x in um that no spare may pass")
     parser.add_argument("--reach", type=float, default=25.0, help="largest distance in um from a cell to a group")
+    parser.add_argument("--area-reference", type=float, required=True, help="standard-cell area in um2 that the spares are a share of")
+    parser.add_argument("--area-share", type=float, nargs=2, default=(1.0, 2.0), metavar=("MIN", "MAX"),
+                        help="band of that share in percent")
     options = parser.parse_args()
     try:
         status = check(options)

@@ -108,6 +108,40 @@ def main():
     write(os.path.join(options.out_dir, "moved.expect"), ["FAIL spares in place\n"])
     print(f"spares bad: moved.def has {victim} {SHIFT_UM} um east of its planned place")
 
+    # give one spare another flavour of the same size
+    def resize(name, statement):
+        if name != victim:
+            return statement
+        return [re.sub(r"(_ASAP7_75t_)(SL|L|R)\b", lambda match: match.group(1) + ("L" if match.group(2) != "L" else "R"),
+                       line, count=1) for line in statement]
+
+    write(os.path.join(options.out_dir, "resized.def"), rewrite(lines, resize, lambda name, statement: statement))
+    write(os.path.join(options.out_dir, "resized.expect"), ["FAIL spare masters\n"])
+    print(f"spares bad: resized.def has {victim} in another flavour")
+
+    # free one spare from its lock
+    def unlock(name, statement):
+        if name != victim:
+            return statement
+        return [line.replace("+ FIXED (", "+ PLACED (", 1) for line in statement]
+
+    write(os.path.join(options.out_dir, "unlocked.def"), rewrite(lines, unlock, lambda name, statement: statement))
+    write(os.path.join(options.out_dir, "unlocked.expect"), ["FAIL spares locked\n"])
+    print(f"spares bad: unlocked.def has {victim} PLACED")
+
+    # move one spare into the east strip
+    east_x = round((layout.die[2] / units - 3.0) * units)
+
+    def to_east(name, statement):
+        if name != victim:
+            return statement
+        return [re.sub(r"(\+ (?:PLACED|FIXED) \( )(-?\d+)", lambda match: f"{match.group(1)}{east_x}", line, count=1)
+                for line in statement]
+
+    write(os.path.join(options.out_dir, "east.def"), rewrite(lines, to_east, lambda name, statement: statement))
+    write(os.path.join(options.out_dir, "east.expect"), ["FAIL spares in place\n", "FAIL east strip\n"])
+    print(f"spares bad: east.def has {victim} at x = {east_x / units:.3f} um")
+
     # move one spare input from the tie net to a nearby signal net
     tie = layout.nets.get(tie_net(central), {"pins": []})
     loads = sorted((instance, pin) for instance, pin in tie["pins"] if instance.startswith(f"spare_{central}_")
