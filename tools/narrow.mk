@@ -45,7 +45,8 @@ $(call narrow_db,base): $(NARROW_BASE_DIR)/final/$(TOP).odb
 	@echo "narrow: base layout from $(NARROW_BASE_DIR)"
 	rm -rf $(NARROW_START)
 	mkdir -p $(NARROW_START)
-	cp $(addprefix $(NARROW_BASE_DIR)/final/$(TOP).,def v odb) $(NARROW_BASE_DIR)/3_place/scan_chains.tsv $(NARROW_START)/
+	cp $(addprefix $(NARROW_BASE_DIR)/final/$(TOP).,def v odb) $(addprefix $(NARROW_BASE_DIR)/3_place/,scan_chains.tsv spares.tsv) \
+	    $(NARROW_START)/
 
 $(call narrow_db,1_outline): $(call narrow_db,base) $(NARROW_OUTLINE_STAMP)
 	$(call narrow_stage,1_outline,narrow)
@@ -168,9 +169,12 @@ narrow-check-outline-bad: $(call narrow_db,base)
 	    > $(NARROW_DIR)/checks/outline_bad.log
 	grep -h "FAIL die width" $(NARROW_DIR)/checks/outline_bad.log
 
+# The own checks run even where sign-off fails, so that one run reports both.
 narrow-signoff: $(NARROW_GDS)
-	signoff run $(NARROW_CONFIG) --out $(NARROW_DIR)/signoff -j $(THREADS)
-	$(MAKE) narrow-checks
+	status=0; \
+	signoff run $(NARROW_CONFIG) --out $(NARROW_DIR)/signoff -j $(THREADS) || status=1; \
+	$(MAKE) narrow-checks || status=1; \
+	exit $$status
 
 # CI places no narrow layout, so its early sign-off reads the base's placed netlist, which the narrow
 # revision keeps, and judges no taps. It is the first netlist with the scan chains stitched, so the

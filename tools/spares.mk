@@ -6,13 +6,17 @@ SPARES_BASE_DEF = $(LAYOUT_DIR)/3_place/$(TOP).def
 SPARES_NARROW_DEF = $(NARROW_DIR)/final/$(TOP).def
 SPARES_LOGS = $(BUILD)/checks/spares
 SPARES_BAD = $(BUILD)/checks/spares_bad
-SPARES_BAD_CASES := moved rewired group_removed
+SPARES_BAD_CASES := moved resized unlocked east rewired group_removed
 
-# Expand late, because narrow_setting and its settings file come from narrow.mk.
-SPARE_EAST_LIMIT = $(call narrow_setting,$$NARROW_DIE_WIDTH - $$CORE_MARGIN)
+# Expand late, because narrow_setting and its settings file come from narrow.mk. The limit is
+# where the narrow revision's endcaps start.
+SPARE_EAST_LIMIT = $(call narrow_setting,$$EAST_STRIP_LEFT)
+# release 1.3's standard-cell area, of which the spares take 1% to 2%
+SPARE_AREA_REFERENCE := 8798
 
 # $(1) plan, $(2) scan chain list
-spares_check_args = --plan $(1) --chains $(2) --lef $(LAYOUT_LEFS) --east-limit $(SPARE_EAST_LIMIT)
+spares_check_args = --plan $(1) --chains $(2) --lef $(LAYOUT_LEFS) --east-limit $(SPARE_EAST_LIMIT) \
+    --area-reference $(SPARE_AREA_REFERENCE)
 
 .PHONY: check-spares narrow-check-spares check-spares-bad spare-tables spare-picture
 
@@ -29,7 +33,7 @@ narrow-check-spares: $(call narrow_db,final)
 	@echo "narrow: spare cells of $(SPARES_NARROW_DEF)"
 	mkdir -p $(SPARES_LOGS)
 	python3 scripts/check_spares.py $(SPARES_NARROW_DEF) \
-	    $(call spares_check_args,$(NARROW_BASE_DIR)/3_place/spares.tsv,$(NARROW_BASE_DIR)/3_place/scan_chains.tsv) 2>&1 \
+	    $(call spares_check_args,$(NARROW_START)/spares.tsv,$(NARROW_START)/scan_chains.tsv) 2>&1 \
 	    | tee $(SPARES_LOGS)/narrow_final.log
 	test "$$(tail -1 $(SPARES_LOGS)/narrow_final.log)" = "spares: passed"
 
@@ -65,7 +69,7 @@ spare-tables:
 # draw the spare groups on the base's final layout
 spare-picture: $(LAYOUT_DIR)/final/$(TOP).odb flow/picture.tcl
 	@echo "spares: picture of the groups on $(LAYOUT_DIR)/final"
-	PICTURE_DEF=$(LAYOUT_DIR)/final/$(TOP).def PICTURE_PNG=doc/spares_base.png PICTURE_HIGHLIGHT='spare_*' PICTURE_CONTEXT=1 \
+	PICTURE_DEF=$(LAYOUT_DIR)/final/$(TOP).def PICTURE_PNG=doc/spares_base.png PICTURE_HIGHLIGHT='spare_*' PICTURE_CONTEXT=1 PICTURE_RESOLUTION=0.1 \
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl > $(LAYOUT_DIR)/final/spare_picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/final/spare_picture.log; exit 1; }
 	grep "picture: highlighted" $(LAYOUT_DIR)/final/spare_picture.log
