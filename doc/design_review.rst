@@ -475,3 +475,87 @@ specification and the change.
        the same stimulus and expected words.
      - Sign-off ``lock`` and ``bench``, the model test of the class-limit
        targets and its failing input (words with the truncated class)
+   * - 36
+     - The plan's spares were LVT with the claim that LVT is most of the
+       logic. The final base holds 38,230 RVT, 12,093 LVT and 7,279 SLVT
+       cells, and 99 of ECO 1's 111 cells in release 1.3's layout are RVT.
+     - low
+     - Done. The spares are RVT, and the plan gives the flavour with these
+       counts.
+     - The project's SLVT check on both revisions
+   * - 37
+     - The spare flop was a plain ``DFFHQNx1``. A pipeline stage made from it
+       later could never join a scan chain. The clock, floorplan and placed
+       checks leave spare flops out by name, so a spare put to use under its
+       old name would drop out of them.
+     - medium
+     - Done. The spare flop is an ``SDFHx1`` with SE and SI tied low with its
+       other inputs. The plan says that a change renames every spare that it
+       uses and takes it out of the spare table. A spare that keeps its name
+       while connected to anything but its tie net fails the spare check.
+     - ``check-spares`` on both revisions, and its broken copy
+       ``rewired.def`` in ``check-spares-bad``
+   * - 38
+     - A metal-only fix of more than a few gates finds few spares nearby.
+       With one OR2, one AND2 and one XOR2 a group, the second-nearest group
+       is over 25 um away for 7% of the cells, and a fix of ECO 1's size at
+       the updater (eight each of XOR2, AND2 and OR2) needs eight groups.
+     - medium
+     - Partly done. An XNOR2 joined the mix, and the plan states the capacity
+       (eight groups, the farthest about 45 um from the updater's centre).
+       More cells a group would take the spares past 2% of the cell area.
+     - Not covered by a check. The figure comes from the group list of the
+       release 1.4 layout (run record "Release 1.4: revision B").
+   * - 39
+     - ``narrow-signoff`` ran the narrow checks, the spare check among them,
+       only after a passing sign-off, so a failing sign-off hid them. The
+       narrow spare check also read the plan of whatever base the build held,
+       not the one the narrow revision was made from.
+     - low
+     - Done. The narrow checks run whatever the sign-off verdict, and the
+       narrow start copies the base's plan with its scan chain list.
+     - ``make signoff``
+   * - 40
+     - The spare check's broken copies covered only a missing, a moved and a
+       rewired spare and a lost group. A resized, an unlocked or an east-strip
+       spare was never shown to fail, the amount of 1% to 2% was not checked,
+       the east limit was the narrow core edge rather than its endcaps
+       (193.32 against 193.212 um), and a 100th group would have stopped the
+       check.
+     - low
+     - Done. Three more broken copies, checks of the lock and of the amount,
+       the endcap limit and group numbers of any width. A spare on a clock
+       net or in a chain has no broken copy. The chains are stitched before
+       the spares exist, and such a spare also fails the tie rule.
+     - ``check-spares-bad`` in CI
+   * - 41
+     - The updater's unit testbench covers the ECO 1 rounding at its limits,
+       but ran neither in CI nor in ``make signoff``.
+     - low
+     - Done. CI runs it.
+     - ``ci-macros``
+   * - 42
+     - The spare tables and README named nothing of revision B, and the plan
+       cited a run record that did not exist yet.
+     - low
+     - Done with the records of release 1.4.
+     - Reading only
+   * - 43
+     - The 25 um bound held with 2.7 um to spare, at a hold buffer that the
+       flow added after the groups were placed. Legalization moved a group's
+       centre by up to 1.012 um, against "at most 1.0 um" in the plan (1.033
+       um with the final mix).
+     - none
+     - None needed. The plan gives the measured figures, and the spare check
+       fails a layout where a cell has no group within 25 um.
+     - ``check-spares`` on both revisions
+   * - 44
+     - Spare flops are unclocked and their outputs float. The equivalence of
+       the placed netlist with the RTL, the narrow equivalence, LVS and the
+       sign-off ``equiv``, ``rtl``, ``constrained`` and ``clocks`` checks
+       passed with them in a trial layout. The placed-design check failed on
+       "There are 88 unclocked register/latch pins".
+     - low
+     - Done. The placed-design check accepts unclocked clock pins on spare
+       flops only, and a copy with one spare flop renamed was seen to fail it.
+     - ``ci-placed``, sign-off of both revisions
