@@ -177,6 +177,7 @@ foreach sample $samples {
   lappend reach [lindex [spare_nearest {*}$sample $groups] 1]
 }
 set repair_count 0
+set unreached_count 0
 while 1 {
   set worst_distance 0.0
   set worst {}
@@ -189,9 +190,15 @@ while 1 {
   if {$worst_distance <= $SPARE_REACH} {
     break
   }
+  # Leave a cell that no free place can reach to the spare check, which fails the layout. The
+  # floorplan check's outlines of other widths still get placed this way.
   lassign [spare_nearest {*}$worst $candidates] place distance
   if {$place eq {} || $distance > $SPARE_REACH} {
-    error "spares: no group can reach the cells at $worst"
+    puts "spares: no free place within [format %.1f $SPARE_REACH] um of the cells at $worst"
+    set index [lsearch -exact $samples $worst]
+    lset reach $index 0.0
+    incr unreached_count
+    continue
   }
   lappend groups [concat $place gap]
   incr repair_count
@@ -204,6 +211,9 @@ while 1 {
   set reach $updated
 }
 puts "spares: [llength $groups] groups, $lattice_count on the lattice, $dense_count for dense logic, $repair_count to close gaps, worst reach [format %.1f $worst_distance] um"
+if {$unreached_count > 0} {
+  puts "spares: $unreached_count cell places out of reach of any group"
+}
 
 # number the groups from the south-west, row by row
 set groups [lsort -real -index 0 $groups]
