@@ -92,7 +92,35 @@ foreach corner $CORNERS {
 }
 
 # constraint gaps
-check_setup -verbose
+# Spare flops hold their clock pin on a tie-low net, so the unclocked list may name them and
+# nothing else. Any other gap is printed as the timer gives it.
+with_output_to_variable gaps {check_setup -verbose}
+set spare_clocks 0
+set others {}
+set in_unclocked 0
+foreach line [split $gaps "\n"] {
+  if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.} $line]} {
+    set in_unclocked 1
+    continue
+  }
+  if {$in_unclocked && [regexp {^\s+(\S+)$} $line -> pin]} {
+    if {[string match spare_g*_SDFHx*/CLK $pin]} {
+      incr spare_clocks
+    } else {
+      lappend others $pin
+    }
+    continue
+  }
+  set in_unclocked 0
+  if {$line ne ""} {
+    puts $line
+  }
+}
+if {[llength $others] > 0} {
+  puts "Warning: There are [llength $others] unclocked register/latch pins."
+  puts "  [join $others "\n  "]"
+}
+puts "readback: $spare_clocks spare flop clock pins on their tie-low nets"
 
 # worst slack at each corner
 foreach corner $CORNERS {
