@@ -9,28 +9,23 @@ revisions with the same netlist, pins and timing intent:
 ====================== ===================== =================================
 revision               outline (w x h)       status
 ====================== ===================== =================================
-pec_engine             200.448 x 250.56 um   signed off, release 1.2
-pec_engine_narrow      194.4 x 250.56 um     signed off, release 1.2, the base
+pec_engine             200.448 x 250.56 um   signed off, release 1.4
+                                             (revision B)
+pec_engine_narrow      194.4 x 250.56 um     signed off, release 1.4, the base
                                              with the east strip of 6.048 um
                                              removed by an ECO
-pec_engine_eco1        200.448 x 250.56 um   release 1.3, the base with the
-                                             functional ECO 1
-pec_engine_narrow_eco1 194.4 x 250.56 um     release 1.3, the narrow revision
-                                             with the functional ECO 1
 ====================== ===================== =================================
 
 Both revisions keep the module, LEF macro and Liberty cell name
 ``pec_engine``. A chip that uses both must rename one of them in every view.
 
 Unless a figure names another run, the figures below come from ``make
-signoff`` on a clean checkout of commit ``2a84fd7`` (run record "Release
-1.2"), which lays out both revisions, signs both off and runs the project's
-own checks on both; ``signoff run --release`` passed on both from the same
-build. Release 1.2 gates the macro clocks, which moved 94 pins along their
-edges (see "Revision history" at the end). Release 1.3 rebuilds the same base
-and narrow layouts (same MD5 of the final DEFs) and adds ECO 1 on each, with
-figures from ``make signoff`` on a clean checkout of ``ce92a53`` (run record
-"Release 1.3: functional ECO 1 on both revisions" and section "ECO 1").
+signoff`` on a clean checkout of commit ``67c8510`` (run record "Release 1.4:
+revision B"), which lays out both revisions, signs both off and runs the
+project's own checks on both; ``make release`` passed on both from the same
+build. Release 1.4 takes ECO 1 into the RTL and adds spare cells (section
+"Revision B"), and keeps the outline, pins, pin order, layers and abstract of
+release 1.3 (see "Revision history" at the end).
 
 Outline and pins
 ----------------
@@ -47,11 +42,11 @@ interface:
 interface      edge     layer  span on the edge (base)            pins
 ============== ======== ====== ================================== =====
 shot input     west     M4     y = 47.868 to 79.740 um            66
-dose output    east     M4     y = 122.844 to 126.012 um          34
+dose output    east     M4     y = 123.036 to 126.300 um          34
 register port  north    M5     x = 102.204 to 174.396 um          77
 scan           north    M5     chain pairs at x = 13.836 to       18
                                186.636 um, controls and chain 7
-                               at x = 97.596 to 100.188 um
+                               at x = 94.908 to 100.188 um
 clk, rst_n     south    M5     x = 99.228 and 101.244 um          2
 ============== ======== ====== ================================== =====
 
@@ -82,17 +77,18 @@ assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output to drive 10 fF.
 ============================== ============== ============== ===============
 figure (func mode)             clk, SS        clk, FF        reg_clk, SS / FF
 ============================== ============== ============== ===============
-insertion delay, own check     230.4 to       148.8 to       90.6 to 91.7 /
-                               280.6 ps       176.6 ps       57.1 to 58.3 ps
-skew, own check                50.3 ps        27.9 ps        1.1 / 1.2 ps
-mean arrival, sign-off         239.6 ps       154.3 ps       92.4 / 58.5 ps
+insertion delay, own check     222.5 to       143.3 to       67.3 to 70.0 /
+                               269.7 ps       173.4 ps       43.0 to 44.9 ps
+skew, own check                47.2 ps        30.1 ps        2.7 / 1.9 ps
+mean arrival, sign-off         238.0 ps       152.6 ps       70.0 / 44.9 ps
 ============================== ============== ============== ===============
 
 The narrow revision gives the same figures at both corners: the ECO moved no
 clock buffer and no access gate. The clock check reaches 9,989 sinks of ``clk`` (22 of them
-macro clock pins) and 63 of ``reg_clk``. The latest sinks are the macro clock
-pins of the column filter's first lines, each behind its access gate; with the
-late derate they reach 299.9 ps at SS.
+macro clock pins) and 63 of ``reg_clk``, and leaves out the 76 spare flops,
+whose clock pins are tied low. The latest sinks are the macro clock pins of
+the column filter's fourth line, behind its access gates; with the late
+derate they reach 287.7 ps at SS.
 
 The stream ports are budgeted against the mean clock arrival at the block's
 registers, at every corner. An input delay of 450 ps (west) means that the
@@ -126,8 +122,8 @@ fakeregfile_64x64    2      1.5 mW
 ==================== ====== =========
 
 The macros thus add 29.0 mW. The sign-off power figure of the whole block is
-79.8 mW in both revisions, at TT on the workload run (a full tile at 1 GHz,
-114.7 us), against 113.7 mW in release 1.1. Release 1.2 clocks each macro
+78.8 mW in both revisions, at TT on the workload run (a full tile at 1 GHz,
+114.7 us), against 79.8 mW in release 1.3 and 113.7 mW in release 1.1. Release 1.2 clocks each macro
 clock pin through an access gate of its own, opened by that port's enable,
 because the macro views charge every clock edge whether the port is enabled
 or not.
@@ -135,33 +131,35 @@ or not.
 ==================================== ========= ============================
 share                                power     note
 ==================================== ========= ============================
-macro views                          26.8 mW   25.1 mW of it clock-pin
-                                               energy, mostly the
-                                               column-filter lines, which
-                                               read in 92% of the cycles
+macro views                          26.8 mW   mostly clock-pin energy of
+                                               the column-filter lines,
+                                               which read in 92% of the
+                                               cycles
 fixed macro power                    29.0 mW   the table above
-flops (group sequential)             13.3 mW   10,030 flops
-clock tree and gates (group clock)   5.8 mW    591 buffers, 28 gates
-combinational logic                  4.8 mW
-leakage, included above              1.8 mW
+flops (group sequential)             13.0 mW   10,030 flops, and 76 spare
+                                               flops that never switch
+clock tree and gates (group clock)   5.2 mW
+combinational logic                  4.7 mW
+leakage, included above              1.8 mW    the spares' share included
 ==================================== ========= ============================
 
-By unit, with its macros, the column filter takes 19.8 mW, the row buffer
-6.6 mW, the shot store 5.4 mW, the exposure window 4.0 mW, the updater 3.7 mW
-and the row filter 3.0 mW (run record "Release 1.2"). The unit clock gates of
+Release 1.2's breakdown by unit, with its macros, gave the column filter
+19.8 mW, the row buffer 6.6 mW, the shot store 5.4 mW, the exposure window
+4.0 mW, the updater 3.7 mW and the row filter 3.0 mW (run record "Release
+1.2"); it was not run again. The unit clock gates of
 the raster, row, column and updater units pass 92% of the clock pulses on the
 workload, the intake's 54% and the output's 19%. The activity comes from a
 run without cell delays, so glitch power is left out, and the macro figures
 rest on the macro views and the fixed powers, so the figure is an estimate.
 
 The block is held to 2% static drop on each rail, measured from its own M9 pin
-shapes, each held ideal. The base measured 0.86% (6.0 mV) on ``VDD`` and
-0.81% on ``VSS``, and the narrow revision the same, with 18 ``VSS`` straps
-instead of 19 because the east-most one would cross its core edge. At the
+shapes, each held ideal. The base measured 0.89% (6.2 mV) on the worse rail,
+and the narrow revision the same, with 18 ``VSS`` straps instead of 19
+because the east-most one would cross its core edge. At the
 chip the top level's drop to those shapes comes on top of the block's, so the
 two levels must share the chip's budget. Size the top-level grid so that its
-own drop at the block's M9 pins stays within the chip's budget less 0.86%.
-Where the chip holds the whole path to 2%, that leaves 1.14% (8.0 mV) to the
+own drop at the block's M9 pins stays within the chip's budget less 0.89%.
+Where the chip holds the whole path to 2%, that leaves 1.11% (7.8 mV) to the
 top level. Feed every strap, because the block's figure assumes that
 all of them are supplied.
 
@@ -197,7 +195,7 @@ layout tool's own database, so read the DEF in OpenROAD.
 
 ASAP7 has one set of extraction rules, which serves the slow and the fast
 corner alike, so one SPEF stands for both. Sign-off's own extraction shows the
-same (49.69 pF of wire at SS and at FF).
+same (49.27 pF of wire at SS and at FF).
 
 The SDC of each mode is written by ``scripts/handoff_sdc.py`` from the
 constraints in ``constraints/``, with each sourced file inlined, the variables
@@ -224,8 +222,8 @@ netlist, SPEF and shift SDC. Note these points when you use the models:
 LEF, both models, the netlist, the mode's SDC and the SPEF. It fails on a read
 error, a constraint gap or a pin that the netlist, the abstract and the models
 do not agree on. It then compares each model's port arcs with flat timing of
-the routed block at the same corner. Every port group agreed within 2.3 ps on
-the base and within 0.7 ps on the narrow revision (``compare.txt``).
+the routed block at the same corner. Every port group agreed within 2.4 ps on
+the base and within 0.9 ps on the narrow revision (``compare.txt``).
 
 SRAM timing
 -----------
@@ -292,6 +290,64 @@ The flops of ``dose_out_data[19:12]`` now also feed the ECO's new logic
 these arcs carry more load or logic. The port budgets of the specification
 still hold with margin (section "Clocks and timing").
 
+Revision B
+----------
+
+Release 1.4 lays both revisions out again from the RTL with ECO 1 in it (the
+RTL freeze of ``dc1ff73``). The function is that of release 1.3's ECO
+revisions, with the dose class rounded to the nearest class (interface guide,
+section "Streams"). Take the netlist, both Liberty models, the SPEF and the
+SDC of release 1.4. Nothing physical changes at the boundary: the outline,
+the pins, their order and layers and the LEF abstract are release 1.3's.
+``diff`` of each revision's ``pins.csv`` and ``pec_engine.lef`` against those
+of release 1.3's ECO views (clean ``make signoff`` of ``ce92a53``) prints
+nothing, and their MD5s are:
+
+========================= ====================================== ======================================
+view                      base (1.3 ECO view and 1.4)            narrow (1.3 ECO view and 1.4)
+========================= ====================================== ======================================
+``pins.csv`` (MD5)        ``d2ac31ed6f1e8b588d86acaf27bf2e05``   ``43b0c1aa56395f9d9b6409d7614c55a1``
+``pec_engine.lef`` (MD5)  ``ba0b62907421bae989479ef7b72c69a5``   ``9d6ed4363f20974e40a8c9a28ffe89cb``
+========================= ====================================== ======================================
+
+The port timing moved with the new layout, so take the Liberty models of
+release 1.4. The flat port timing of the base's views against release 1.3's
+ECO views (``scripts/port_timing_diff.py`` on the views' ``ports_<corner>.tsv``
+of the two clean ``make signoff`` runs) changed as follows:
+
+=============================== ===================== =====================
+port and arc                    SS                    FF
+=============================== ===================== =====================
+``dose_out_data``, clock to     +9.9 to +45.5 ps      -0.5 to +14.9 ps
+output
+``dose_out_valid``, clock to    +38.7 ps              +8.3 ps
+output
+``dose_out_ready``, setup       -30.2 ps              -17.3 ps
+``dose_out_ready``, hold        -0.9 ps               -2.4 ps
+``shot_in_ready``, clock to     -58.4 ps              -28.8 ps
+output
+``shot_in_*`` inputs, setup     -1.0 to +73.6 ps      -3.1 to +34.2 ps
+``shot_in_*`` inputs, hold      -37.1 to +3.0 ps      -16.2 to -0.4 ps
+``reg_rdata``, clock to output  -65.6 to +81.5 ps     -36.4 to +26.4 ps
+``reg_*`` inputs, setup         +23.1 to +61.8 ps     +11.7 to +33.0 ps
+``reg_*`` inputs, hold          -47.2 to -16.8 ps     -30.7 to -9.9 ps
+=============================== ===================== =====================
+
+A positive change in a clock-to-output delay or an input's setup or hold
+value means that the block needs more of the cycle. The narrow revision's
+arcs moved within the same ranges. Sign-off holds every port budget of the
+specification on both revisions (``slack`` and ``clocks`` in both modes).
+
+The block now carries 1,368 spare cells in 76 groups, for metal-only changes
+(specification, section "Spare cells"). They serve no function: every input
+is tied low through its group's tie cell and every output is open. They add
+only leakage, which the power figure includes. ``doc/spares_base.csv`` and
+``doc/spares_narrow.csv`` list each spare (instance, master, lower-left
+corner in um, orientation, group), written from each revision's final DEF by
+``scripts/spare_table.py``. Both revisions have every spare in the same
+place. A metal-only change at the top that touches the block must take its
+cells from these groups and keep the block's pins and abstract.
+
 Revision history
 ----------------
 
@@ -315,17 +371,25 @@ release     outline (w x h)         change
                                     on a clean checkout of ``2a84fd7``,
                                     release bars passed on the same build)
 1.3         as 1.1                  functional ECO 1 on both revisions: the
-                                    dose class rounded to the nearest class;
-                                    pins frozen at release 1.2's places
-                                    (make signoff on a clean checkout of
+                                    dose class rounded to the nearest class
+                                    instead of truncated (new[8:1]); pins
+                                    frozen at release 1.2's places (make
+                                    signoff on a clean checkout of
                                     ``ce92a53``, release bars of both ECO
                                     configurations passed on the same build)
+1.4         as 1.1                  revision B: ECO 1 in the RTL, 1,368 spare
+                                    cells for metal-only changes, both
+                                    revisions laid out again with the pins,
+                                    order, layers and abstract of release
+                                    1.3 (make signoff on a clean checkout of
+                                    ``67c8510``, release bars passed on the
+                                    same build)
 =========== ======================= ==========================================
 
-Release 1.2 stays buildable from commit ``2a84fd7`` and release 1.1 from
-commit ``d70b886``. From release 1.3 on, the base and narrow layouts are
-rebuilt from the pin table, and their final DEFs are release 1.2's, byte for
-byte.
+Release 1.3 stays buildable from commit ``ce92a53``, release 1.2 from
+``2a84fd7`` and release 1.1 from ``d70b886``. From release 1.3 on, the
+floorplan places every pin from the pin table. Release 1.3's base and narrow
+layouts are release 1.2's, byte for byte; release 1.4's are new.
 
 From release 1.0 to 1.1 the base grew by 4.448 um in width and 5.67 um in
 height (47,998 to 50,224 um2 of die), and the narrow revision by 4.32 um in
@@ -357,4 +421,5 @@ place from ``pins.csv`` of release 1.2. The figures compare the pin tables of
 the two releases' layouts.
 
 From release 1.2 to 1.3 no pin, outline or abstract changed (section "ECO
-1"), and the pin order of release 1.2 is now frozen.
+1"), and the pin order of release 1.2 is now frozen. From release 1.3 to 1.4
+none changed either (section "Revision B").

@@ -565,11 +565,12 @@ sequencer and the register file, the updater, the exposure window and the
 store's read logic. The dose output has none, because it lies in the east
 strip, and the groups along the strip's edge serve it. A point that falls into a keep-out moves to the nearest free place
 within half a pitch, and is dropped if there is none. Last, wherever a
-standard cell of the global placement is still more than 22 um from a group,
+standard cell of the global placement (one over a macro aside, which
+legalization moves out) is still more than 22 um from a group,
 a group is put at the free place nearest to it, mostly beside the macros and
 along the edges. The 3 um between this reach and the 25 um bound is left for
 the cells' sampling on a 1 um grid, for legalization, which moved no group's
-centre by more than 1.0 um in the release 1.4 layout (run record "Release
+centre by more than 1.03 um in the release 1.4 layout (run record "Release
 1.4: revision B"), and for the buffers that the tree and repair add later.
 
 Keep-outs are the macro halos (1 um) with 0.5 um more, 4 um along the core
@@ -578,8 +579,9 @@ everything east of the narrow revision's core edge (193.32 um) less the same
 4 um, so that the narrow revision keeps every group where the base put it.
 
 Ties. The groups are inserted after global placement, scan stitching and
-electrical repair. Every input of a spare, the flop's D and CLK included, is
-on its group's tie-low net (``spare_gNN_lo``), and every output is open. The
+electrical repair. Every input of a spare is
+on its group's tie-low net (``spare_gNN_lo``), the flop's D, SI, SE and CLK
+included, and every output is open. The
 gates, the tie cells and the tie nets are dont_touch. The flops are left
 free of dont_touch so as not to stop the tree builder, and nothing sizes them
 because no timing path reaches them. They are never clocked
@@ -595,7 +597,9 @@ DEF, in ``doc/spares_base.csv`` and ``doc/spares_narrow.csv``.
 
 Amount. The spares must take 1% to 2% of the standard-cell area (release
 1.3: 8,798 um2), and the utilization after placement, spares counted, must
-stay within the floorplan check's band of 49.5% to 50.5%.
+stay within the floorplan check's band of 49.5% to 50.5%. Revision B's 76
+groups take 149.6 um2 (1.70%) and placement reaches 50.24%, so the spares did
+not have to shrink.
 
 To use a spare, take its input pins off the tie-low net and connect them to
 the nets of the fix, keep the other inputs of the group on the tie net, and

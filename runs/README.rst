@@ -234,6 +234,15 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 0
      - 0
      - 58,304 cells (ECO), 50.79% and 52.38%, 79.8 mW
+   * - release 1.4, revision B, both revisions from a clean checkout
+     - ``67c8510``
+     - sign-off (PASS, both); release bars (PASS, both, on the same build)
+     - +20.3, +20.3
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 57,991 cells with 1,368 spares, 50.88% and 52.47%, 78.8 mW
 
 Records: ``synth_first.rst`` (threshold-voltage mix and worst paths),
 ``signoff_first.rst`` (the first full sign-off, failures by class),
@@ -246,5 +255,6 @@ carry store, and its sign-off), ``release.rst`` (release 1.0),
 ``release_1_1.rst`` (release 1.1), ``power_breakdown_1_1.rst`` (the
 power of release 1.1 split by group, unit, clock tree part and macro, before
 release 1.2's recovery), ``release_1_2.rst`` (release 1.2, the macro access
-gates), ``eco1_bench.rst`` (the testbench of ECO 1) and ``eco1.rst``
-(release 1.3, ECO 1 on both revisions with the pins held).
+gates), ``eco1_bench.rst`` (the testbench of ECO 1), ``eco1.rst``
+(release 1.3, ECO 1 on both revisions with the pins held) and ``rev_b.rst``
+(release 1.4, revision B with ECO 1 in the RTL and spare cells).
