@@ -318,7 +318,10 @@ change was reviewed from the requirements, the specification and the change
 itself: the RTL and model patches, the ECO's bench case, the ECO script with
 its cone script, and the reports and final layout of a trial run on release
 1.2's base. The rounding holds at every limit that was worked through, and the
-faults are in the ECO flow.
+faults are in the ECO flow. Release 1.4 took ECO 1 into the sources and retired
+its configurations, rules and scripts, so the rows below name them as they
+stand at ``ce92a53``; the class-limit tiles of ``edges_eco1`` now run in
+``edges_class``.
 
 .. list-table::
    :header-rows: 1
