@@ -100,12 +100,12 @@ Weaknesses that are not misses:
 - The spare check has no broken copy with a spare in a scan chain or on a
   clock net; the chains are stitched before the spares exist, and such a
   spare also fails the tie rule (row 40).
-- Setup slack fell from +38.5 ps (release 1.3) to +20.3 ps. The worst path
-  is still the column filter's carry chain (`mid_pair_lo` to `mid_lo_q`),
-  about 20 um long and clear of any spare group, so the change comes from the
-  flow's repair and sizing, whose result varies by tens of picoseconds between
-  layouts whose inputs differ slightly (run record [Release 1.1: the outline
-  of the current RTL freeze](runs/outline_1_1.rst)).
+- Setup slack fell from +38.5 ps (release 1.3) to +20.3 ps because the new
+  synthesis gave the column filter's carry chain (`mid_pair_lo[1][3]` to
+  `mid_lo_q[24]`) gates 34 ps slower before any repair, and the repair after
+  the clock tree then left five LVT cells and a smaller inverter on it, worth
+  29 ps, while its wire delay differs by 0.4 ps (run record [Release 1.4: the
+  worst setup path against release 1.3](runs/setup_path_1_4.rst)).
 - The column filter's clock gate held open (mutant 95) changes only clock
   activity. The extra sign-off bench, which watches the unit clocks through
   the project's clock-gate model, catches it. The design's own bench does not
