@@ -1,0 +1,42 @@
+# Final stage of a metal-only ECO
+
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+
+# The spliced DEF is the final layout as it stands, so the stage reads it and writes no DEF of its own.
+set ::clock_tree_built 1
+read_def [stage_file final def]
+read_constraints
+set_propagated_clock [all_clocks]
+check_placement -verbose
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file [report_file final $net.grid.rpt]
+}
+
+# database, netlist and constraints
+write_db [stage_file final odb]
+write_verilog -remove_cells [concat [list $TAP_CELL_NAME] $FILL_CELLS] [stage_file final v]
+write_sdc [stage_file final sdc]
+
+# extraction and timing
+extract_wires final
+report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack \
+  -format full_clock_expanded > [report_file final setup_slow.rpt]
+report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack \
+  -format full_clock_expanded > [report_file final hold_fast.rpt]
+report_clock_latency -scenes slow -digits 1 > [report_file final clock_latency.rpt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file final limits.rpt]
+report_power -scene slow > [report_file final power.rpt]
+
+# the changed nets' paths, each corner
+set changed_pins [get_pins -of_objects [get_nets eco2_*] -filter "direction == output"]
+report_checks -path_delay max -scenes slow -through $changed_pins -group_path_count 5 \
+  -format full_clock_expanded > [report_file final eco_setup_slow.rpt]
+report_checks -path_delay min -scenes fast -through $changed_pins -group_path_count 5 \
+  -format full_clock_expanded > [report_file final eco_hold_fast.rpt]
+set eco_setup [get_property [find_timing_paths -path_delay max -scenes slow -through $changed_pins] slack]
+set eco_hold [get_property [find_timing_paths -path_delay min -scenes fast -through $changed_pins] slack]
+
+check_antennas -report_file [report_file final antenna.rpt]
+
+write_figures final [concat [design_figures] [timing_figures] [clock_figures] \
+  [list eco_wns_slow_ps [format %.1f $eco_setup] eco_hold_fast_ps [format %.1f $eco_hold]]]
