@@ -2,6 +2,7 @@
 # Spare cell check
 
 import argparse
+import csv
 import math
 import re
 import sys
@@ -14,6 +15,10 @@ PLAN_COLUMNS = ["instance", "master", "x_um", "y_um", "orient", "group"]
 ORIENTS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 TURNED = {"E", "W", "FE", "FW"}
 SUPPLIES = {"VDD", "VSS"}
+SCAN_PINS = {"SI", "SE"}
+CLOCK_GATE_OUTPUTS = {"GCLK"}
+MACRO_CLOCK_PINS = {"clk", "rclk", "wclk"}
+MAP_COLUMNS = ["instance", "pin", "old_net", "new_net", "reason"]
 SHOWN = 5
 
 
@@ -56,7 +61,7 @@ def shown(names):
 
 
 def read_lef(paths):
-    """Return each macro's width, height, class and signal pin directions, sizes in um."""
+    """Return each macro's width, height, class, signal pin directions and clock pins, sizes in um."""
     masters = {}
     for path in paths:
         try:
@@ -71,7 +76,8 @@ def read_lef(paths):
                 if not words:
                     continue
                 if words[0] == "MACRO" and len(words) == 2 and macro is None:
-                    macro = {"width": None, "height": None, "block": False, "inputs": set(), "outputs": set()}
+                    macro = {"width": None, "height": None, "block": False, "inputs": set(), "outputs": set(),
+                             "clocks": set()}
                     masters[words[1]] = macro
                     macro_name = words[1]
                 elif macro is None:
@@ -91,6 +97,8 @@ def read_lef(paths):
                         macro["inputs"].add(pin)
                     elif words[1] == "OUTPUT":
                         macro["outputs"].add(pin)
+                elif words[0] == "USE" and pin and words[1:2] == ["CLOCK"]:
+                    macro["clocks"].add(pin)
                 elif words[0] == "END" and len(words) == 2:
                     if words[1] == pin:
                         pin = None
@@ -161,6 +169,34 @@ def read_chains(path):
     return chained
 
 
+def read_map(path):
+    """Return the rows of an ECO spare map, with the comment lines left out."""
+    try:
+        stream = open(path, newline="")
+    except OSError as error:
+        raise Unreadable(f"cannot read spare map {path}: {error.strerror}")
+    with stream:
+        lines = [(number, line) for number, line in enumerate(stream, 1) if line.strip() and not line.startswith("#")]
+    if not lines or next(csv.reader([lines[0][1]])) != MAP_COLUMNS:
+        raise Unreadable(f"{path}: the header is not {','.join(MAP_COLUMNS)}")
+    rows = []
+    seen = set()
+    for number, line in lines[1:]:
+        fields = next(csv.reader([line]))
+        if len(fields) != len(MAP_COLUMNS):
+            raise Unreadable(f"{path}:{number}: {len(fields)} fields instead of {len(MAP_COLUMNS)}")
+        row = dict(zip(MAP_COLUMNS, (field.strip() for field in fields)))
+        if not row["instance"] or not row["pin"] or not row["new_net"]:
+            raise Unreadable(f"{path}:{number}: a row needs an instance, a pin and a new net")
+        if (row["instance"], row["pin"]) in seen:
+            raise Unreadable(f"{path}:{number}: {row['instance']} {row['pin']} is listed twice")
+        seen.add((row["instance"], row["pin"]))
+        rows.append(row)
+    if not rows:
+        raise Unreadable(f"{path}: the map has no rows")
+    return rows
+
+
 def touches_spare(name, pins, use):
     return name.startswith("spare_") or any(instance.startswith("spare_") for instance, _ in pins)
 
@@ -216,9 +252,14 @@ def read_connections(words, start, path, number):
     return pins, index
 
 
-def read_def(path, keep_net=touches_spare):
-    """Read the units, die, COMPONENTS and the NETS that keep_net(name, pins, use) picks."""
+def read_def(path, keep_net=touches_spare, masters=None):
+    """Read the units, die, COMPONENTS and the NETS that keep_net(name, pins, use) picks.
+
+    A net is a clock net where its USE is CLOCK or, given the masters, where it reaches a clock
+    pin of a cell other than a spare.
+    """
     layout = Layout()
+    clock_pin = clock_pin_test(layout, masters) if masters else None
     try:
         stream = open(path, encoding="latin-1")
     except OSError as error:
@@ -250,7 +291,7 @@ def read_def(path, keep_net=touches_spare):
                         if more[index] == "+" and more[index + 1] == "USE" and index + 2 < len(more):
                             net["use"] = more[index + 2]
                 if line.rstrip().endswith(";"):
-                    finish_net(layout, net, keep_net)
+                    finish_net(layout, net, keep_net, clock_pin)
                     net = None
                 continue
 
@@ -302,7 +343,7 @@ def read_def(path, keep_net=touches_spare):
                 if head[option] == "+" and head[option + 1] == "USE":
                     net["use"] = head[option + 2]
             if stripped.endswith(";"):
-                finish_net(layout, net, keep_net)
+                finish_net(layout, net, keep_net, clock_pin)
                 net = None
 
     if section is not None or net is not None:
@@ -316,13 +357,27 @@ def read_def(path, keep_net=touches_spare):
     return layout
 
 
-def finish_net(layout, net, keep_net):
+def finish_net(layout, net, keep_net, clock_pin):
     layout.net_count += 1
-    if net["use"] == "CLOCK":
+    clock = net["use"] == "CLOCK" or clock_pin is not None and any(clock_pin(instance, pin) for instance, pin in net["pins"])
+    if clock:
         layout.clock_nets += 1
     if keep_net(net["name"], net["pins"], net["use"]):
         pins = [(unescape(instance), pin) for instance, pin in net["pins"]]
-        layout.nets[unescape(net["name"])] = {"pins": pins, "use": net["use"]}
+        layout.nets[unescape(net["name"])] = {"pins": pins, "use": net["use"], "clock": clock}
+
+
+def clock_pin_test(layout, masters):
+    """Return a test for the clock pins of cells other than spares, by their LEF or their name."""
+    def clock_pin(instance, pin):
+        if instance == "PIN" or instance.startswith("spare_"):
+            return False
+        component = layout.components.get(unescape(instance))
+        master = masters.get(component[0]) if component else None
+        if master is None:
+            return False
+        return pin in master["clocks"] or pin in CLOCK_GATE_OUTPUTS or master["block"] and pin in MACRO_CLOCK_PINS
+    return clock_pin
 
 
 def footprint(masters, master, orient, units):
@@ -412,14 +467,12 @@ class Report:
             print(f"PASS {what} ({passed_detail})")
 
 
-def check_ties(layout, masters, plan, present):
-    """Return the offenders against the tie-off rules, one text each."""
-    offenders = []
+def check_ties(layout, masters, plan, present, mapped=frozenset()):
+    """Return the faults of the tie nets and of the spares' pins that mapped does not name, as text."""
+    net_faults = []
+    pin_faults = []
     groups = sorted({row["group"] for row in plan.values()})
-    pin_nets = defaultdict(list)
-    for net_name, net in layout.nets.items():
-        for instance, pin in net["pins"]:
-            pin_nets[(instance, pin)].append(net_name)
+    pin_nets = nets_of_pins(layout)
 
     # check each tie net's driver and loads, skipping groups that are wholly missing
     for group in groups:
@@ -429,11 +482,11 @@ def check_ties(layout, masters, plan, present):
         tie = tie_cell(group)
         ties = [name for name, row in plan.items() if row["group"] == group and row["master"].startswith("TIELOx1_")]
         if ties != [tie]:
-            offenders.append(f"{group} plans {len(ties)} TIELOx1 cells named {' '.join(ties) or 'none'}")
+            net_faults.append(f"{group} plans {len(ties)} TIELOx1 cells named {' '.join(ties) or 'none'}")
             continue
         net = layout.nets.get(net_name)
         if net is None:
-            offenders.append(f"no net {net_name}")
+            net_faults.append(f"no net {net_name}")
             continue
         drivers = []
         for instance, pin in net["pins"]:
@@ -441,28 +494,93 @@ def check_ties(layout, masters, plan, present):
             if instance == tie and pin == "L":
                 drivers.append(instance)
             elif row is None or row["group"] != group or instance not in present:
-                offenders.append(f"{net_name} reaches {'port' if instance == 'PIN' else instance} {pin}")
+                net_faults.append(f"{net_name} reaches {'port' if instance == 'PIN' else instance} {pin}")
             elif pin not in masters[layout.components[instance][0]]["inputs"]:
-                offenders.append(f"{net_name} reaches output {instance} {pin}")
+                net_faults.append(f"{net_name} reaches output {instance} {pin}")
         if len(drivers) != 1:
-            offenders.append(f"{net_name} has {len(drivers)} connections to {tie} L")
+            net_faults.append(f"{net_name} has {len(drivers)} connections to {tie} L")
 
     # check every signal pin of every spare
     for name in sorted(present):
         group = plan[name]["group"]
         master = masters[layout.components[name][0]]
-        for pin in sorted(master["inputs"]):
+        named = {mapped_pin for instance, mapped_pin in mapped if instance == name}
+        for pin in sorted(master["inputs"] - named):
             nets = pin_nets.get((name, pin), [])
             if nets != [tie_net(group)]:
-                offenders.append(f"{name} {pin} on {' '.join(nets) or 'no net'}")
-        for pin in sorted(master["outputs"]):
+                pin_faults.append(f"{name} {pin} on {' '.join(nets) or 'no net'}")
+        for pin in sorted(master["outputs"] - named):
             nets = pin_nets.get((name, pin), [])
             if name == tie_cell(group) and pin == "L":
                 if nets != [tie_net(group)]:
-                    offenders.append(f"{name} L on {' '.join(nets) or 'no net'}")
+                    pin_faults.append(f"{name} L on {' '.join(nets) or 'no net'}")
             elif any(len(layout.nets[net]["pins"]) > 1 for net in nets) or len(nets) > 1:
-                offenders.append(f"{name} {pin} drives {' '.join(nets)}")
-    return offenders
+                pin_faults.append(f"{name} {pin} drives {' '.join(nets)}")
+    return net_faults, pin_faults
+
+
+def nets_of_pins(layout):
+    pin_nets = defaultdict(list)
+    for net_name, net in layout.nets.items():
+        for instance, pin in net["pins"]:
+            pin_nets[(instance, pin)].append(net_name)
+    return pin_nets
+
+
+def driven(layout, masters, net_name):
+    """Tell whether a kept net has a cell output or a port on it."""
+    for instance, pin in layout.nets[net_name]["pins"]:
+        if instance == "PIN":
+            return True
+        component = layout.components.get(instance)
+        if component and pin in masters[component[0]]["outputs"]:
+            return True
+    return False
+
+
+def check_map(report, layout, masters, plan, rows):
+    """Hold the pins that an ECO map names to their new nets, and the spare flops to idle."""
+    pin_nets = nets_of_pins(layout)
+    wrong = []
+    half_tied = []
+    floating = []
+    flops = []
+    for row in rows:
+        instance, pin, new_net = row["instance"], row["pin"], row["new_net"]
+        component = layout.components.get(instance)
+        if component is None:
+            wrong.append(f"no instance {instance}")
+            continue
+        master = masters[component[0]]
+        if pin not in master["inputs"] | master["outputs"]:
+            wrong.append(f"{instance} has no signal pin {pin}")
+            continue
+        nets = pin_nets.get((instance, pin), [])
+        if nets != [new_net]:
+            wrong.append(f"{instance} {pin} on {' '.join(nets) or 'no net'}, mapped to {new_net}")
+        if instance in plan:
+            group = plan[instance]["group"]
+            expected_old = tie_net(group) if pin in master["inputs"] else ""
+            if row["old_net"] != expected_old:
+                wrong.append(f"map gives {instance} {pin} the old net '{row['old_net']}', not '{expected_old}'")
+            if pin in master["inputs"] and tie_net(group) in nets:
+                half_tied.append(f"{instance} {pin} on {tie_net(group)}")
+            if component[0].startswith("SDF"):
+                flops.append(f"{instance} {pin}")
+        if pin in master["inputs"]:
+            if not nets:
+                floating.append(f"{instance} {pin} on no net")
+            else:
+                floating += [f"{instance} {pin} on undriven {net}" for net in nets if not driven(layout, masters, net)]
+
+    report.result("map rows", wrong, f"{len(rows)} pins on their new nets",
+                  f"{counted(len(wrong), 'row')} not as mapped")
+    report.result("used inputs untied", half_tied, "no mapped spare input left on its tie net",
+                  f"{counted(len(half_tied), 'mapped input')} still tied")
+    report.result("floating inputs", floating, "every mapped input on a driven net",
+                  f"{counted(len(floating), 'input')} floating")
+    report.result("spare flops idle", flops, "the map uses no spare flop",
+                  f"the map uses {counted(len(flops), 'spare flop pin')}")
 
 
 def check(options):
@@ -471,10 +589,24 @@ def check(options):
     plan = read_plan(options.plan)
     chained = read_chains(options.chains)
 
+    rows = []
+    keep_net = touches_spare
+    if options.map:
+        rows = read_map(options.map)
+        mapped_instances = {row["instance"] for row in rows}
+        mapped_nets = {row["new_net"] for row in rows} | {row["old_net"] for row in rows if row["old_net"]}
+        print(f"spares: {counted(len(rows), 'pin')} of {counted(len(mapped_instances), 'instance')} "
+              f"mapped to new nets by {options.map}")
+
+        def keep_net(name, pins, use):
+            return (touches_spare(name, pins, use) or unescape(name) in mapped_nets
+                    or any(unescape(instance) in mapped_instances for instance, _ in pins))
+    mapped = {(row["instance"], row["pin"]) for row in rows}
+
     # read the layout
     print(f"spares: reading {options.def_file}")
     began = time.time()
-    layout = read_def(options.def_file)
+    layout = read_def(options.def_file, keep_net, masters)
     units = layout.units
     print(f"spares: {len(layout.components)} components and {layout.net_count} nets in {time.time() - began:.1f} s")
     unknown = sorted({component[0] for component in layout.components.values()} - set(masters))
@@ -520,19 +652,45 @@ def check(options):
     groups = defaultdict(list)
     for name, row in plan.items():
         groups[row["group"]].append(name)
-    ties = check_ties(layout, masters, plan, present)
     tied = len({plan[name]["group"] for name in present})
-    report.result("tie nets", ties, f"{tied} tie nets, every input tied low in its own group, outputs open",
-                  counted(len(ties), "fault"))
+    net_faults, pin_faults = check_ties(layout, masters, plan, present, mapped)
+    if not rows:
+        report.result("tie nets", net_faults + pin_faults,
+                      f"{tied} tie nets, every input tied low in its own group, outputs open",
+                      counted(len(net_faults + pin_faults), "fault"))
+    else:
+        report.result("tie nets", net_faults, f"{tied} tie nets, each driven by its own TIELOx1 alone",
+                      counted(len(net_faults), "fault"))
+        report.result("unmapped pins", pin_faults,
+                      "every spare pin off the map tied low in its own group or open",
+                      counted(len(pin_faults), "fault"))
+        check_map(report, layout, masters, plan, rows)
 
-    # keep spares out of scan chains and clock nets
+    # Flop outputs feed logic and the next scan input alike, so a spare input on such a net is
+    # a fix, not a chain. Only a spare output into a scan input, or a spare's own scan input on
+    # a chained flop's net, counts as stitched.
     found = present | set(unplanned)
-    in_chains = sorted(found & chained)
-    on_clocks = sorted(f"{instance} {pin} on {net_name}" for net_name, net in layout.nets.items() if net["use"] == "CLOCK"
+    stitched = []
+    for net_name, net in sorted(layout.nets.items()):
+        chain_pins = [pin for instance, pin in net["pins"] if instance in chained and instance not in found]
+        if not chain_pins:
+            continue
+        feeds_scan = any(pin in SCAN_PINS for pin in chain_pins)
+        for instance, pin in net["pins"]:
+            if instance not in found:
+                continue
+            if pin in SCAN_PINS or feeds_scan and pin in masters[layout.components[instance][0]]["outputs"]:
+                stitched.append(f"{instance} {pin} on {net_name}")
+    listed = sorted(found & chained)
+    report.result("scan chains", listed + stitched,
+                  f"no spare among {len(chained)} chained flops or on their scan inputs",
+                  f"{len(listed)} listed in the chains, {counted(len(stitched), 'pin')} on scan nets")
+
+    # keep spares off clock nets
+    on_clocks = sorted(f"{instance} {pin} on {net_name}" for net_name, net in layout.nets.items() if net["clock"]
                        for instance, pin in net["pins"] if instance in found)
-    report.result("scan and clock", in_chains + on_clocks,
-                  f"no spare among {len(chained)} chained flops or on {counted(layout.clock_nets, 'clock net')}",
-                  f"{len(in_chains)} in scan chains, {counted(len(on_clocks), 'pin')} on clock nets")
+    report.result("clock nets", on_clocks, f"no spare on {counted(layout.clock_nets, 'clock net')}",
+                  f"{counted(len(on_clocks), 'pin')} on clock nets")
 
     # keep spares out of the east strip
     limit = round(options.east_limit * units)
@@ -583,6 +741,7 @@ def main():
     parser.add_argument("def_file", metavar="DEF")
     parser.add_argument("--plan", required=True, help="spares.tsv written at placement")
     parser.add_argument("--chains", required=True, help="scan_chains.tsv")
+    parser.add_argument("--map", help="ECO spare map (instance,pin,old_net,new_net,reason) that the layout applies")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--east-limit", type=float, required=True, help="x in um that no spare may pass")
     parser.add_argument("--reach", type=float, default=25.0, help="largest distance in um from a cell to a group")

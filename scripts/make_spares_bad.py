@@ -2,19 +2,21 @@
 # Broken spare layouts
 
 import argparse
+import csv
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_spares import (LEFT_OUT, Unreadable, group_centres, nearest_distances,  # noqa: E402
-                          read_def, read_lef, read_plan, standard_cells, tie_cell, tie_net, unescape)
+from check_spares import (LEFT_OUT, MAP_COLUMNS, Unreadable, group_centres, nearest_distances,  # noqa: E402
+                          read_chains, read_def, read_lef, read_map, read_plan, standard_cells, tie_cell, tie_net,
+                          unescape)
 
 SHIFT_UM = 0.108
 NEIGHBOURS = 30
 
 
-def rewrite(lines, edit_component, edit_net):
+def rewrite(lines, edit_component, edit_net, added_nets=()):
     """Return the DEF lines with each COMPONENTS and NETS statement passed through its edit function."""
     out = []
     section = None
@@ -29,6 +31,9 @@ def rewrite(lines, edit_component, edit_net):
             out.append(line)
             continue
         if words[:2] == ["END", section]:
+            if section == "NETS":
+                out.extend(added_nets)
+                counts[section] = (counts[section][0], counts[section][1] + len(added_nets))
             index, count = counts[section]
             out[index] = f"{section} {count} ;\n"
             out.append(line)
@@ -51,9 +56,129 @@ def drop_pin(statement, instance, pin):
     return [pattern.sub("", line, count=1) for line in statement]
 
 
+def add_pin(statement, instance, pin):
+    head = statement[0]
+    cut = head.index(" ( ") if " ( " in head else len(head.rstrip("\n"))
+    return [head[:cut] + f" ( {instance} {pin} )" + head[cut:]] + statement[1:]
+
+
+def escaped_names(lines, wanted):
+    """Return the DEF spelling of each wanted instance name, from the COMPONENTS section."""
+    spelling = {}
+    section = False
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["COMPONENTS"]:
+            section = True
+        elif words[:2] == ["END", "COMPONENTS"]:
+            break
+        elif section and words[:1] == ["-"] and unescape(words[1]) in wanted:
+            spelling[unescape(words[1])] = words[1]
+    return spelling
+
+
+def apply_map(lines, rows, existing):
+    """Return the DEF lines with each row's pin moved from its old net to its new one, or left open."""
+    spelling = escaped_names(lines, {row["instance"] for row in rows})
+    dropped = {}
+    added = {}
+    for row in rows:
+        instance = spelling.get(row["instance"], row["instance"])
+        if row["old_net"]:
+            dropped.setdefault(row["old_net"], []).append((instance, row["pin"]))
+        if row["new_net"]:
+            added.setdefault(row["new_net"], []).append((instance, row["pin"]))
+
+    def edit(name, statement):
+        for instance, pin in dropped.get(name, []):
+            statement = drop_pin(statement, instance, pin)
+        for instance, pin in added.get(name, []):
+            statement = add_pin(statement, instance, pin)
+        return statement
+
+    created = [f"    - {name}" + "".join(f" ( {instance} {pin} )" for instance, pin in pins) + " + USE SIGNAL ;\n"
+               for name, pins in sorted(added.items()) if name not in existing]
+    return rewrite(lines, lambda name, statement: statement, edit, created)
+
+
+def write_map(path, rows):
+    with open(path, "w", newline="") as stream:
+        writer = csv.DictWriter(stream, MAP_COLUMNS, lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+
+
 def write(path, lines):
     with open(path, "w", encoding="latin-1") as stream:
         stream.writelines(lines)
+
+
+def write_eco_copies(options):
+    try:
+        masters = read_lef(options.lef)
+        plan = read_plan(options.plan)
+        rows = read_map(options.map)
+        print(f"spares eco: reading {options.def_file}")
+        wanted = {row["new_net"] for row in rows} | {row["old_net"] for row in rows}
+        existing = set(read_def(options.def_file, keep_net=lambda name, pins, use: unescape(name) in wanted).nets)
+        layout = read_def(options.def_file)
+    except Unreadable as error:
+        print(f"spares eco: {error}")
+        return 2
+    with open(options.def_file, encoding="latin-1") as stream:
+        lines = stream.readlines()
+    os.makedirs(options.out_dir, exist_ok=True)
+
+    def save(case, case_rows, case_lines, expected, note):
+        write(os.path.join(options.out_dir, f"{case}.def"), case_lines)
+        write_map(os.path.join(options.out_dir, f"{case}.csv"), case_rows)
+        write(os.path.join(options.out_dir, f"{case}.expect"), [f"FAIL {line}\n" for line in expected])
+        print(f"spares eco: {case}.def {note}")
+
+    # apply the map as it stands
+    save("applied", rows, apply_map(lines, rows, existing), [],
+         f"moves the {len(rows)} pins of the map and must pass")
+
+    # pick two inputs of spares that use more than one input
+    def is_input(row):
+        return row["pin"] in masters[layout.components[row["instance"]][0]]["inputs"]
+
+    spare_inputs = [row for row in rows if row["instance"] in plan and is_input(row)]
+    shared = [row for row in spare_inputs if sum(other["instance"] == row["instance"] for other in spare_inputs) > 1]
+    if len(shared) < 2:
+        print("spares eco: the map uses fewer than two inputs of spares with two mapped inputs")
+        return 1
+    kept, lost = shared[-1], shared[-2]
+
+    # leave one mapped input on its tie net
+    save("half_tied", rows, apply_map(lines, [row for row in rows if row is not kept], existing),
+         ["map rows", "used inputs untied"], f"leaves {kept['instance']} {kept['pin']} on its tie net")
+
+    # take one mapped input off its tie net and leave it open
+    opened = [dict(row, new_net="") if row is lost else row for row in rows]
+    save("floating", rows, apply_map(lines, opened, existing), ["map rows", "floating inputs"],
+         f"takes {lost['instance']} {lost['pin']} off {lost['old_net']} and leaves it open")
+
+    # connect an unused spare of a used group to a net of the change
+    used = {row["instance"] for row in rows}
+    group = plan[kept["instance"]]["group"]
+    outputs = [row for row in rows if row["instance"] in plan and not is_input(row)]
+    idle = sorted(name for name, row in plan.items() if row["group"] == group and name not in used
+                  and name != tie_cell(group) and masters[row["master"]]["inputs"] and not row["master"].startswith("SDF"))
+    touched, touched_pin = idle[0], sorted(masters[plan[idle[0]]["master"]]["inputs"])[0]
+    target = outputs[-1]["new_net"]
+    case_lines = rewrite(apply_map(lines, rows, existing), lambda name, statement: statement,
+                         lambda name, statement: drop_pin(statement, touched, touched_pin) if name == tie_net(group)
+                         else add_pin(statement, touched, touched_pin) if name == target else statement)
+    save("unused_touched", rows, case_lines, ["unmapped pins"], f"has unused {touched} {touched_pin} on {target}")
+
+    # map the group's spare flop too
+    flop = next(name for name, row in plan.items() if row["group"] == group and row["master"].startswith("SDF"))
+    flop_rows = rows + [{"instance": flop, "pin": "D", "old_net": tie_net(group), "new_net": target,
+                         "reason": "a spare flop put to use"}]
+    save("flop_used", flop_rows, apply_map(lines, flop_rows, existing), ["spare flops idle"],
+         f"maps {flop} D to {target}")
+    return 0
 
 
 def main():
@@ -63,7 +188,13 @@ def main():
     parser.add_argument("out_dir", metavar="OUTDIR")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
     parser.add_argument("--reach", type=float, default=25.0, help="coverage distance in um")
+    parser.add_argument("--chains", help="scan_chains.tsv, for the copies with a spare in a chain or on a clock")
+    parser.add_argument("--map", help="ECO spare map: write the ECO mode's copies of a layout before the change instead")
     options = parser.parse_args()
+    if options.map:
+        return write_eco_copies(options)
+    if not options.chains:
+        parser.error("--chains is needed without --map")
     try:
         masters = read_lef(options.lef)
         plan = read_plan(options.plan)
@@ -171,14 +302,56 @@ def main():
         if name == tie_net(central):
             return drop_pin(statement, load, load_pin)
         if name == target:
-            head = statement[0]
-            cut = head.index(" ( ") if " ( " in head else len(head.rstrip("\n"))
-            return [head[:cut] + f" ( {load} {load_pin} )" + head[cut:]] + statement[1:]
+            return add_pin(statement, load, load_pin)
         return statement
 
     write(os.path.join(options.out_dir, "rewired.def"), rewrite(lines, lambda name, statement: statement, rewire))
     write(os.path.join(options.out_dir, "rewired.expect"), ["FAIL tie nets\n"])
     print(f"spares bad: rewired.def has {load} {load_pin} on {target} instead of {tie_net(central)}")
+
+    # find the chained flop nearest the group's spare flop
+    flop = next(name for name in complete[central] if plan[name]["master"].startswith("SDFHx1_"))
+    _, _, flop_x, flop_y, _ = layout.components[flop]
+    try:
+        chained = read_chains(options.chains)
+    except Unreadable as error:
+        print(f"spares bad: {error}")
+        return 2
+    linked = sorted((abs(layout.components[name][2] - flop_x) + abs(layout.components[name][3] - flop_y), name)
+                    for name in chained if name in layout.components)
+    follower = linked[0][1]
+    follower_nets = read_def(options.def_file, keep_net=lambda name, pins, use: any(
+        pin in ("SI", "CLK") and unescape(instance) == follower for instance, pin in pins)).nets
+    follower_net = {pin: name for name, net in follower_nets.items() for instance, pin in net["pins"] if instance == follower}
+    if set(follower_net) != {"SI", "CLK"}:
+        print(f"spares bad: {follower} lacks a net on SI or CLK")
+        return 1
+    follower_def = escaped_names(lines, {follower})[follower]
+
+    # stitch the spare flop in ahead of that flop
+    def stitch(name, statement):
+        if name == tie_net(central):
+            return drop_pin(statement, flop, "SI")
+        if name == follower_net["SI"]:
+            return add_pin(drop_pin(statement, follower_def, "SI"), flop, "SI")
+        return statement
+
+    link = [f"    - scan_link_bad ( {flop} QN ) ( {follower_def} SI ) + USE SIGNAL ;\n"]
+    write(os.path.join(options.out_dir, "stitched.def"), rewrite(lines, lambda name, statement: statement, stitch, link))
+    write(os.path.join(options.out_dir, "stitched.expect"), ["FAIL tie nets\n", "FAIL scan chains\n"])
+    print(f"spares bad: stitched.def has {flop} between {follower_net['SI']} and {follower} SI")
+
+    # clock the spare flop from that flop's clock net
+    def clock(name, statement):
+        if name == tie_net(central):
+            return drop_pin(statement, flop, "CLK")
+        if name == follower_net["CLK"]:
+            return add_pin(statement, flop, "CLK")
+        return statement
+
+    write(os.path.join(options.out_dir, "clocked.def"), rewrite(lines, lambda name, statement: statement, clock))
+    write(os.path.join(options.out_dir, "clocked.expect"), ["FAIL tie nets\n", "FAIL clock nets\n"])
+    print(f"spares bad: clocked.def has {flop} CLK on {follower_net['CLK']}")
 
     # Only the cells nearest a group lose it, so only they need a search among the other groups.
     cells, _ = standard_cells(layout, masters)
