@@ -527,10 +527,17 @@ specification and the change.
        check.
      - low
      - Done. Three more broken copies, checks of the lock and of the amount,
-       the endcap limit and group numbers of any width. A spare on a clock
-       net or in a chain has no broken copy. The chains are stitched before
-       the spares exist, and such a spare also fails the tie rule.
-     - ``check-spares-bad`` in CI
+       the endcap limit and group numbers of any width. Two more copies
+       stitch a spare flop into a chain (SI on a chain net, QN on the next
+       flop's SI) and clock it from a neighbouring flop's clock net. The
+       check had passed both on its scan and clock rule, which found no clock
+       net before the tree, so it now finds clock nets by their clock pins
+       and chains by their scan links. ECO 2's spare map is checked in a mode
+       of its own, with copies where a used input stays tied, a used input is
+       left open, an unused spare is touched and a spare flop is used.
+     - ``check-spares-bad`` in CI (``stitched.def``, ``clocked.def``),
+       ``eco2-check-spares-bad`` (``half_tied.def``, ``floating.def``,
+       ``unused_touched.def``, ``flop_used.def``)
    * - 41
      - The updater's unit testbench covers the ECO 1 rounding at its limits,
        but ran neither in CI nor in ``make signoff``.
@@ -562,3 +569,12 @@ specification and the change.
      - Done. The placed-design check accepts unclocked clock pins on spare
        flops only, and a copy with one spare flop renamed was seen to fail it.
      - ``ci-placed``, sign-off of both revisions
+   * - 45
+     - The plan kept the spare flops free of dont_touch because a dont_touch
+       flop would stop the tree builder, and no run had shown that.
+     - none
+     - Done. A clock-tree trial on revision B's placement with the spare
+       flops set dont_touch built the same tree (9,967 sinks on ``clk``, 63 on
+       ``reg_clk``) and finished the stage with the same figures. The plan
+       now says so, and the flops stay free of dont_touch.
+     - Not covered by a check. The trial is not part of the flow.

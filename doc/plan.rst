@@ -582,9 +582,11 @@ Ties. The groups are inserted after global placement, scan stitching and
 electrical repair. Every input of a spare is
 on its group's tie-low net (``spare_gNN_lo``), the flop's D, SI, SE and CLK
 included, and every output is open. The
-gates, the tie cells and the tie nets are dont_touch. The flops are left
-free of dont_touch so as not to stop the tree builder, and nothing sizes them
-because no timing path reaches them. They are never clocked
+gates, the tie cells and the tie nets are dont_touch. The flops are not,
+and nothing sizes them because no timing path reaches them. A clock-tree
+trial on revision B's placement with the spare flops set dont_touch built the
+same tree (9,967 sinks on ``clk``) and finished the stage with the same
+figures, so dont_touch on them would not stop the tree builder. They are never clocked
 and are in no scan chain, since the chains are stitched before the spares
 exist. Once legalized, every spare is locked, so that the tree, repair, the
 ECO stage and the narrow ECO neither size, move nor remove one.
@@ -613,7 +615,17 @@ planned spare present, locked, unmoved and unresized, every input on its own
 group's tie net and every output open, none in a chain, on a clock net or
 past the narrow revision's endcaps (x = 193.212 um), every standard cell
 within 25 um (Manhattan, centre to centre) of a complete group, and the
-spares' area within 1% to 2% of release 1.3's standard-cell area. The clock
+spares' area within 1% to 2% of release 1.3's standard-cell area. A clock
+net is any net that reaches the clock pin of a register, a clock gate or a
+macro, so a placed layout is checked before its tree exists. A spare is in a
+chain where it is listed in the chains, where its output reaches a chained
+flop's SI or SE, or where its own SI or SE is on a chained flop's net. The clock
 check leaves the spare flops out of its sinks, the floorplan check leaves
 them out of the chains, and the placed-design check allows unclocked clock
 pins on spare flops only.
+
+A layout after a metal-only change is checked against the change's spare map
+(``make eco2-check-spares``, which passes ``--map``). Every pin that the map
+names must then be on its new net alone, no mapped input may stay on its tie
+net or be left open, and the map must use no spare flop. Every other spare
+pin is held as before, and so are the tie nets, the places and the locks.
