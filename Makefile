@@ -11,7 +11,7 @@ BUILD := build
 THREADS := 6
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks
+CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks ci-eco2
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
@@ -34,9 +34,11 @@ PLACED_NETLIST = $(BUILD)/layout/3_place/$(TOP).v
 
 export FLOW_HOME ?= /opt/orfs/flow
 
+-include eco/eco2/rules.mk
 include tools/tools.mk
+-include tools/eco2.mk
 
-.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base release release-base release-narrow clean
+.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base signoff-checks release release-revision-b release-base release-narrow clean
 
 synth: $(SYNTH_SUMMARY)
 
@@ -91,24 +93,34 @@ ci-macros:
 	@echo "ci: updater unit testbench"
 	OUT=$(abspath $(BUILD))/unit_updater tests/unit/updater/run.sh
 
-# The base is laid out first and the narrow revision as an ECO on it. The two are signed off side
-# by side. The project's own checks cover the targets that the sign-off command does not measure,
-# and the hand-off views are written last, from the signed-off layouts.
+# The base is laid out first, the narrow revision as an ECO on it, and ECO 2 on both as a change in
+# the metal layers alone. Revision B's two layouts are signed off side by side, then ECO 2's two,
+# while the project's own checks cover the targets that the sign-off command does not measure. The
+# hand-off views are written last, from the signed-off layouts.
 signoff:
 	$(MAKE) gds
 	$(MAKE) narrow
+	$(MAKE) eco2 $(ECO2_NETLIST)
 	status=0; \
+	$(MAKE) layout-check || status=1; \
 	$(MAKE) -k -j 2 signoff-base narrow-signoff || status=1; \
-	$(MAKE) -k checks narrow-equivalence || status=1; \
+	$(MAKE) -k -j 3 eco2-signoff-base eco2-signoff-narrow signoff-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
+
+signoff-checks:
+	$(MAKE) -k checks narrow-equivalence eco2-checks
 
 signoff-base: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full -j $(THREADS)
 
-# The release bars on both revisions, judged on the layouts, checks and views that `make signoff`
+# The release bars on both ECO 2 revisions, judged on the layouts, checks and views that `make signoff`
 # left in build/. Nothing is built here: a missing file fails its check. No item may be open.
 release:
+	$(MAKE) -k -j 2 eco2-release-base eco2-release-narrow
+
+# revision B's release bars, which stand while its final DEFs are those of its release
+release-revision-b:
 	$(MAKE) -k -j 2 release-base release-narrow
 
 release-base:
@@ -118,4 +130,4 @@ release-narrow:
 	signoff run $(NARROW_CONFIG) --release --out $(BUILD)/release/narrow -j $(THREADS)
 
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow views views_scratch bench ci signoff signoff_full release checks) $(EQ_ROOT)
+	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow eco2 views views_scratch bench ci signoff signoff_full release checks) $(EQ_ROOT)

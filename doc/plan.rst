@@ -169,6 +169,18 @@ DOSE_MIN, DOSE_MAX, the target chosen by the header's target select, and the
 header's columns and rows, all copied when that bank's header is accepted, and
 the tile's shot count and discard flag, set at its tile end.
 
+STATUS has one bit in revision B, idle (bit 0), which is 1 when no tile is
+open or in flight. A tile is in flight from the acceptance of its header until
+the updater hands its last word to the output, and two tiles in flight fill
+both banks. ECO 2 (release 1.5) adds bit 1, waiting, and changes nothing else.
+It is 1 when the word at the head of the intake's input buffer is a tile
+header, no tile is open, and the sequencer does not let a tile open because
+CONTROL.hold is set or two tiles are in flight. A header inside an open tile
+is a protocol error and gives 0. The bit has no state of its own, so it is 0
+in a core reset, which empties the input buffer, and it falls in the cycle in
+which the header is accepted. A read returns the bit of the cycle in which the
+core serves it, as it does for the counters.
+
 Timing and throughput
 ---------------------
 
@@ -605,10 +617,9 @@ not have to shrink.
 
 To use a spare, take its input pins off the tie-low net and connect them to
 the nets of the fix, keep the other inputs of the group on the tie net, and
-route only the changed nets. Rename every spare that the fix uses out of
-``spare_g*`` and take it out of the spare table, because the checks below
-leave cells of that name out of the clock and scan rules and hold them to
-their tie net instead.
+route only the changed nets. A used spare keeps its name and place. The
+change's spare map lists it, and the hand-off table after the change marks
+it as used.
 
 The spare check holds each revision to the plan that placement writes: every
 planned spare present, locked, unmoved and unresized, every input on its own
@@ -629,3 +640,66 @@ A layout after a metal-only change is checked against the change's spare map
 names must then be on its new net alone, no mapped input may stay on its tie
 net or be left open, and the map must use no spare flop. Every other spare
 pin is held as before, and so are the tie nets, the places and the locks.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change after tape-out (ECO 2 is the first) may touch the metal layers
+only: every cell keeps its master, place and orientation, the spare flops
+stay unclocked because a new flop would join the clock tree, and the change
+is written as a spare map (``eco/eco2/spare_map.csv``), one row for each pin
+whose net changes. The ECO stage rewires the pins by the map on revision B's
+final layout, holds every other net's wiring where it lies, and routes the
+changed nets on M2 to M5 alone. Their wiring is then spliced into the final
+DEF, so every net that the map does not name keeps its wiring exactly. V5
+and everything above it (M6 to M9 with the straps and their cuts) keep every
+shape, and the masks that change are M1 to M5 and the cuts V1 to V4.
+
+ECO 2 (STATUS bit 1, ``waiting``) needs the term ``header_waiting`` of the
+intake, ANDed with the STATUS address, into bit 1 of the read value ahead of
+the read data register. The netlist already holds both halves:
+
+================= ============================ ======================================
+net               function                     where it runs
+================= ============================ ======================================
+``_014747_``      NOT header_waiting           intake, in the 10 um channel between
+                                               the first two store macros (28, 93 um)
+``_014210_``      address term A (0x01, 0x05,  register file decode (160, 151 um)
+                  0x09 or 0x0D)
+``_014214_``      NOT address term B, whose    register file decode (161, 127 um)
+                  product with A is 0x01 alone
+``_033309_``      NOT read value bit 1, ahead  register file read mux (160, 132 um)
+                  of its inverter ``_075410_``
+================= ============================ ======================================
+
+These nets were found by simulating every net of revision B's netlist over
+the registers that feed it (``head_valid``, the head word's kind, ``in_tile``,
+``hold`` and ``in_flight``; the eight address bits). The positive
+``header_waiting`` (``_014746_``) also exists, but its wiring runs on M6 and
+M7, which a reroute would change, so the map taps its complement, whose
+wiring stays on M1 to M3. The read value is taken between the AND5 and the
+inverter that drives the hold mux's input, because the inverter's output
+net also runs on M6. The new read value is then NOT(``_033309_`` AND
+NOT(A AND B AND waiting)).
+
+============================ ============================================== ===================
+spare                        use                                            group place (um)
+============================ ============================================== ===================
+``spare_g22_BUFx4_0``        repeater at the intake, in the store channel   (25, 88)
+``spare_g08_BUFx4_0``        repeater south of the store                    (50, 51)
+``spare_g11_BUFx4_0``        repeater south of the line buffers             (130, 51)
+``spare_g25_BUFx4_0``        repeater east of the second line-buffer stack  (156, 91)
+``spare_g43_NOR2x1_0``       waiting AND B, from their complements          (156, 131)
+``spare_g43_NAND2x1_0``      NOT(A AND B AND waiting)                       (156, 131)
+``spare_g43_AND2x2_0``       new read value bit 1, inverted, into           (156, 131)
+                             ``_075410_``
+============================ ============================================== ===================
+
+Below M6 no wire crosses a macro, so the term runs south from the intake
+out of the store channel, east below the line buffers (which stand from
+60 um up) and north again east of the second line-buffer stack, about
+260 um in all. Four BUFx4 repeaters, one a group along that way, keep each
+stretch to 81 um or less. Group 43 lies within 10 um of all four register file
+nets and holds the three gates. No spare flop and no TIEHI is used, and
+every unused input of the five groups stays on its tie net.
+

@@ -25,11 +25,26 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
   if {![info exists ::env(PICTURE_CONTEXT)] || $::env(PICTURE_CONTEXT) eq ""} {
     gui::set_display_controls "Instances/StdCells/*" visible false
   }
-  set found [select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0]
-  puts "picture: highlighted $found instances matching $::env(PICTURE_HIGHLIGHT)"
-  if {$found == 0} {
-    puts "picture: no instance matches $::env(PICTURE_HIGHLIGHT)"
-    exit 1
+  foreach pattern $::env(PICTURE_HIGHLIGHT) {
+    set found [select -type Inst -name $pattern -highlight 0]
+    puts "picture: highlighted $found instances matching $pattern"
+    if {$found == 0} {
+      puts "picture: no instance matches $pattern"
+      exit 1
+    }
+  }
+  gui::clear_selections
+}
+
+# Optionally draw the nets named in PICTURE_NETS in a highlight colour of their own.
+if {[info exists ::env(PICTURE_NETS)] && $::env(PICTURE_NETS) ne ""} {
+  foreach pattern $::env(PICTURE_NETS) {
+    set found [select -type Net -name $pattern -highlight 1]
+    puts "picture: highlighted $found nets matching $pattern"
+    if {$found == 0} {
+      puts "picture: no net matches $pattern"
+      exit 1
+    }
   }
   gui::clear_selections
 }
@@ -44,7 +59,11 @@ set resolution 0.2
 if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
   set box {}
   foreach inst [$block getInsts] {
-    if {![string match $::env(PICTURE_HIGHLIGHT) [$inst getName]]} {
+    set matched 0
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+      set matched [expr {$matched || [string match $pattern [$inst getName]]}]
+    }
+    if {!$matched} {
       continue
     }
     set b [$inst getBBox]
@@ -61,6 +80,9 @@ if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
                  [expr {min([lindex $area 2], [lindex $box 2] / $dbu + $margin)}] \
                  [expr {min([lindex $area 3], [lindex $box 3] / $dbu + $margin)}]]
   set resolution 0.05
+  if {[info exists ::env(PICTURE_WHOLE)] && $::env(PICTURE_WHOLE) ne ""} {
+    set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+  }
 }
 if {[info exists ::env(PICTURE_RESOLUTION)] && $::env(PICTURE_RESOLUTION) ne ""} {
   set resolution $::env(PICTURE_RESOLUTION)
