@@ -200,3 +200,28 @@ eco2-release-base:
 
 eco2-release-narrow:
 	signoff run signoff/$(TOP)_narrow_eco2.toml --release --out $(BUILD)/release/eco2_narrow -j $(THREADS)
+
+# hand-off tables of the spares after the change, used spares marked
+ECO2_USED_SPARES = $(shell awk -F, '$$1 ~ /^spare_/ { print $$1 }' $(ECO2_MAP) | sort -u)
+
+.PHONY: eco2-spare-tables eco2-picture
+
+eco2-spare-tables: $(foreach revision,$(ECO2_REVISIONS),$(ECO2_OUT)/$(revision)/final/$(TOP).def)
+	@echo "spares: tables of both ECO 2 final layouts"
+	python3 scripts/spare_table.py $(ECO2_OUT)/base/final/$(TOP).def --lef $(LAYOUT_LEFS) \
+	    --out doc/spares_eco2_base.csv --source $(ECO2_OUT)/base/final/$(TOP).def \
+	    --map $(ECO2_MAP) --change "ECO 2" --regenerate "make eco2-spare-tables"
+	python3 scripts/spare_table.py $(ECO2_OUT)/narrow/final/$(TOP).def --lef $(LAYOUT_LEFS) \
+	    --out doc/spares_eco2_narrow.csv --source $(ECO2_OUT)/narrow/final/$(TOP).def \
+	    --map $(ECO2_MAP) --change "ECO 2" --regenerate "make eco2-spare-tables"
+
+# draw the used spares and the changed nets on the base ECO layout
+eco2-picture: $(ECO2_OUT)/base/final/$(TOP).def flow/picture.tcl
+	@echo "eco2: picture of the used spares and the changed nets"
+	PICTURE_DEF=$(ECO2_OUT)/base/final/$(TOP).def PICTURE_PNG=doc/eco2_base.png \
+	PICTURE_HIGHLIGHT="$(ECO2_USED_SPARES) _075410_" \
+	PICTURE_NETS="$$(tr '\n' ' ' < $(ECO2_OUT)/base/6_eco2/changed_nets.txt)" \
+	PICTURE_CONTEXT=1 PICTURE_WHOLE=1 PICTURE_RESOLUTION=0.1 \
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl > $(ECO2_OUT)/base/final/picture.log 2>&1 \
+	    || { tail -20 $(ECO2_OUT)/base/final/picture.log; exit 1; }
+	grep "picture: highlighted" $(ECO2_OUT)/base/final/picture.log
