@@ -82,6 +82,8 @@ address name          bits reset     meaning
 ======= ============= ==== ========= ======================================
 0x00    CONTROL       0    0         hold: keep the next tile header waiting
 0x01    STATUS        0    1         idle: no tile open or in flight (RO)
+0x01    STATUS        1    0         waiting: a tile header is held back (RO,
+                                     ECO 2)
 0x02    EXCLUDED      15:0 0         excluded shots since reset (RO, wraps)
 0x03    DISCARDED     15:0 0         shots discarded beyond 4,096 (RO, wraps)
 0x04    PROTOCOL      15:0 0         words dropped outside a tile (RO, wraps)
@@ -98,6 +100,18 @@ address name          bits reset     meaning
 
 At 9 taps, BACK_COEF5 and MID_COEF5 exist but are not used. TILES counts a
 tile when the updater hands its last word to the output.
+
+STATUS.waiting comes with ECO 2. It is 1 while a tile header is at the head of
+the shot input and is not taken, because CONTROL.hold is set or both banks are
+in use, and 0 otherwise. The bit rises once the header has been transferred
+and stands first in the input. ``shot_in_ready`` stays high until one more
+word arrives behind it, so you may see the bit set with the input still
+ready. A header that arrives while a tile is open is a protocol error, as
+before, and never reads as waiting. The bit is 0 during a core reset and after
+it until a header waits again, because the reset drops a header that the
+engine holds. Without ECO 2, bit 1 reads 0 like any other unused bit.
+STATUS.idle keeps its meaning, so with both banks in use a waiting header
+reads as 0x2, and a header held by hold on an idle engine as 0x3.
 
 Where requests meet
 -------------------
@@ -118,7 +132,17 @@ Where requests meet
   the first has been output.
 - Output held off: with ``dose_out_ready`` low the engine keeps every result,
   stops its passes where they need room, and goes on exactly where it stopped.
-- The counters read their value at the moment the access reaches the core.
+- The counters and STATUS read their value at the moment the access reaches
+  the core, that is, in the ``clk`` cycle in which the core serves it.
+- A read served in the cycle in which a waiting header is taken gives 0 in
+  STATUS.waiting.
+- A read served in the cycle in which a bank is freed still gives 1 in
+  STATUS.waiting, with STATUS.idle at 0, because the header is taken one
+  cycle later.
+- A read never meets the write that clears CONTROL.hold, because the port
+  serves one access at a time. The header is taken in the cycle after the write
+  is served, long before the next access reaches the core, so a read after the
+  clear gives 0 in STATUS.waiting unless both banks are in use.
 
 Resets
 ------
