@@ -270,7 +270,7 @@ foreach group $groups {
       }
     }
 
-    # Leave the flop free of dont_touch, so that the tree builder never meets one.
+    # Leave the flop free of dont_touch. No timing path reaches it, so nothing sizes it.
     if {![string match SDF* $cell]} {
       $inst setDoNotTouch 1
     }
