@@ -7,6 +7,37 @@ set ::clock_tree_built 1
 read_def [stage_file final def]
 read_constraints
 set_propagated_clock [all_clocks]
+
+# Create the supply terminals again, last. The DEF reader makes them first, and the abstract lists
+# pins in that order, which would reorder the hand-off LEF against revision B's with no change.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set signal [$bterm getSigType]
+  set direction [$bterm getIoType]
+  set pins {}
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    lappend pins [list [$bpin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $bterm
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setSigType $signal
+  $bterm setIoType $direction
+  $bterm setSpecial
+  foreach pin $pins {
+    lassign $pin status boxes
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
 check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file [report_file final $net.grid.rpt]
