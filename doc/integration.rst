@@ -4,11 +4,16 @@ Paihia-PEC integration notes
 Paihia-PEC is delivered as one flat ASAP7 block. Eight copies sit on the
 data-path chip, each between the tile dispatcher (west) and the shot formatter
 (east), with the register bus on its north edge. The block comes in two
-revisions with the same netlist, pins and timing intent:
+revisions with the same netlist, pins and timing intent, each as revision B
+and with the metal-only ECO 2 on top:
 
 ====================== ===================== =================================
 revision               outline (w x h)       status
 ====================== ===================== =================================
+pec_engine_eco2        200.448 x 250.56 um   signed off, release 1.5, revision
+                                             B with ECO 2 (STATUS bit 1)
+pec_engine_narrow_eco2 194.4 x 250.56 um     signed off, release 1.5, the
+                                             narrow revision B with ECO 2
 pec_engine             200.448 x 250.56 um   signed off, release 1.4
                                              (revision B)
 pec_engine_narrow      194.4 x 250.56 um     signed off, release 1.4, the base
@@ -25,7 +30,11 @@ revision B"), which lays out both revisions, signs both off and runs the
 project's own checks on both; ``make release`` passed on both from the same
 build. Release 1.4 takes ECO 1 into the RTL and adds spare cells (section
 "Revision B"), and keeps the outline, pins, pin order, layers and abstract of
-release 1.3 (see "Revision history" at the end).
+release 1.3 (see "Revision history" at the end). Release 1.5 adds ECO 2 in
+the metal layers (section "ECO 2", run record "Release 1.5: metal-only ECO
+2"). Its clean ``make signoff`` of ``COMMIT15`` laid out revision B again with
+the same final DEFs, so the revision B figures hold for both releases, and
+the ECO 2 revisions give the same clock, pin and power figures.
 
 Outline and pins
 ----------------
@@ -166,8 +175,9 @@ all of them are supplied.
 Views
 -----
 
-``make views`` builds the views of both revisions, and ``make views-base`` or
-``make views-narrow`` builds one. Each revision's views land in
+``make views`` builds the views of all four revisions, and ``make
+views-base``, ``make views-narrow``, ``make views-eco2-base`` or ``make
+views-eco2-narrow`` builds one. Each revision's views land in
 ``build/views/<revision>/``:
 
 =========================== =================================================
@@ -188,8 +198,9 @@ file                        contents
 ``compare.txt``             the models' port timing against flat timing
 =========================== =================================================
 
-The base views come from ``build/layout/final`` and the narrow ones from
-``build/narrow/final``. They follow the content of the routed layout, so a
+The base views come from ``build/layout/final``, the narrow ones from
+``build/narrow/final`` and the ECO 2 ones from ``build/eco2/base/final`` and
+``build/eco2/narrow/final``. They follow the content of the routed layout, so a
 layout that is rebuilt unchanged leaves them as they are. The ``.odb`` is the
 layout tool's own database, so read the DEF in OpenROAD.
 
@@ -348,6 +359,45 @@ corner in um, orientation, group), written from each revision's final DEF by
 place. A metal-only change at the top that touches the block must take its
 cells from these groups and keep the block's pins and abstract.
 
+ECO 2
+-----
+
+Release 1.5 makes ECO 2 on both revisions as a change in the metal layers
+alone, after revision B's tape-out. From ECO 2 on, STATUS bit 1 (``waiting``)
+reads 1 while a tile header waits at the head of the shot input because
+CONTROL.hold is set or both banks are in use (interface guide, section
+"Registers"). Every other register, bit and port keeps its function, and
+throughput and latency are those of release 1.4.
+
+Every cell of revision B keeps its master, place and orientation. Seven
+spare cells of five groups (four BUFx4 repeaters, a NOR2, a NAND2 and an
+AND2) and the input of one inverter of the register file are rewired by the
+spare map ``eco/eco2/spare_map.csv``, and only the 16 nets that the map
+names were routed again, on M2 to M5 (specification, section "Metal-only
+changes"). For integration this means:
+
+- Take the netlist, the SPEF and both Liberty models of release 1.5, because
+  the netlist and the parasitics of the changed nets are new. The SDC is
+  unchanged.
+- Nothing changes at the boundary. ``diff`` of each ECO 2 revision's
+  ``pins.csv`` and ``pec_engine.lef`` against revision B's (release 1.4)
+  prints nothing, and their MD5s are those of the table in section
+  "Revision B".
+- The masks M1 to M5 and the cuts V1 to V4 are made again. V5 and all above
+  it (M6 to M9, the power straps and their cuts V6 to V8) are unchanged, shape
+  for shape, as are the cell layers.
+
+=============================== =======================================================
+file                            contents
+=============================== =======================================================
+``doc/spares_eco2_base.csv``    every spare of the base after ECO 2, with a state column
+                                (``used by ECO 2`` or ``free``)
+``doc/spares_eco2_narrow.csv``  the same for the narrow revision
+=============================== =======================================================
+
+Both revisions use the same seven spares, and 1,361 spares stay free for a
+later change.
+
 Revision history
 ----------------
 
@@ -384,9 +434,17 @@ release     outline (w x h)         change
                                     1.3 (make signoff on a clean checkout of
                                     ``67c8510``, release bars passed on the
                                     same build)
+1.5         as 1.1                  metal-only ECO 2 on both revisions:
+                                    STATUS bit 1 (waiting) from seven spare
+                                    cells, masks M1 to M5 and V1 to V4 made
+                                    again (make signoff on a clean checkout
+                                    of ``COMMIT15``, release bars of both
+                                    ECO 2 configurations passed on the same
+                                    build)
 =========== ======================= ==========================================
 
-Release 1.3 stays buildable from commit ``ce92a53``, release 1.2 from
+Release 1.4 stays buildable from commit ``67c8510``, release 1.3 from
+``ce92a53``, release 1.2 from
 ``2a84fd7`` and release 1.1 from ``d70b886``. From release 1.3 on, the
 floorplan places every pin from the pin table. Release 1.3's base and narrow
 layouts are release 1.2's, byte for byte; release 1.4's are new.
@@ -422,4 +480,5 @@ the two releases' layouts.
 
 From release 1.2 to 1.3 no pin, outline or abstract changed (section "ECO
 1"), and the pin order of release 1.2 is now frozen. From release 1.3 to 1.4
-none changed either (section "Revision B").
+none changed either (section "Revision B"), nor from release 1.4 to 1.5
+(section "ECO 2").

@@ -48,9 +48,10 @@ on the word. ``shot_in_ready``, ``dose_out_valid`` and ``dose_out_data`` come
 straight from flops (through one gate with the reset), and the engine samples
 ``dose_out_ready`` and the input word into flops.
 
-The shot input accepts a word every cycle while it has room. It holds
-``shot_in_ready`` low with a tile header waiting when both banks are in use,
-or when CONTROL.hold is set. The dose output gives a word every cycle while
+The shot input accepts a word every cycle while it has room. A tile header
+waits at the head of its two-word buffer while both banks are in use or
+CONTROL.hold is set, and ``shot_in_ready`` falls once the word behind the
+header has arrived too. The dose output gives a word every cycle while
 the formatter takes them. It may hold its words back for any time, and the
 engine stops behind it without losing or reordering anything.
 

@@ -58,8 +58,25 @@ report_clock_latency -scenes slow -digits 1 > [report_file final clock_latency.r
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [report_file final limits.rpt]
 report_power -scene slow > [report_file final power.rpt]
 
-# the changed nets' paths, each corner
-set changed_pins [get_pins -of_objects [get_nets eco2_*] -filter "direction == output"]
+# Time every changed net, the tapped ones too, because their wiring was routed again.
+set channel [open [report_file 6_eco2 changed_nets.txt]]
+set changed_nets [split [string trim [read $channel]] \n]
+close $channel
+set changed_pins {}
+set channel [open [report_file final eco_nets.rpt] w]
+puts $channel [format "%-26s %12s %12s" net setup_ss_ps hold_ff_ps]
+foreach name $changed_nets {
+  set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+  set setup [find_timing_paths -path_delay max -scenes slow -through $driver]
+  set hold [find_timing_paths -path_delay min -scenes fast -through $driver]
+  if {$setup eq "" || $hold eq ""} {
+    puts $channel [format "%-26s %12s %12s" $name constant constant]
+    continue
+  }
+  lappend changed_pins {*}$driver
+  puts $channel [format "%-26s %12.1f %12.1f" $name [get_property $setup slack] [get_property $hold slack]]
+}
+close $channel
 report_checks -path_delay max -scenes slow -through $changed_pins -group_path_count 5 \
   -format full_clock_expanded > [report_file final eco_setup_slow.rpt]
 report_checks -path_delay min -scenes fast -through $changed_pins -group_path_count 5 \

@@ -582,6 +582,28 @@ def check_map(report, layout, masters, plan, rows):
     report.result("spare flops idle", flops, "the map uses no spare flop",
                   f"the map uses {counted(len(flops), 'spare flop pin')}")
 
+    # each new net has one driver, and each mapped output a load
+    drivers_wrong = []
+    unloaded = []
+    for net_name in sorted({row["new_net"] for row in rows if row["new_net"]}):
+        pins = layout.nets.get(net_name, {"pins": []})["pins"]
+        drivers = [(instance, pin) for instance, pin in pins
+                   if instance == "PIN" or (instance in layout.components
+                                            and pin in masters[layout.components[instance][0]]["outputs"])]
+        if len(drivers) != 1:
+            drivers_wrong.append(f"{net_name} has {counted(len(drivers), 'driver')}")
+    for row in rows:
+        component = layout.components.get(row["instance"])
+        if component is None or row["pin"] not in masters[component[0]]["outputs"]:
+            continue
+        pins = layout.nets.get(row["new_net"], {"pins": []})["pins"]
+        if not [pin for pin in pins if pin != (row["instance"], row["pin"])]:
+            unloaded.append(f"{row['instance']} {row['pin']} drives nothing on {row['new_net']}")
+    report.result("new nets driven once", drivers_wrong, "every new net of the map has one driver",
+                  f"{counted(len(drivers_wrong), 'net')} without exactly one driver")
+    report.result("used outputs loaded", unloaded, "every mapped output drives a load",
+                  f"{counted(len(unloaded), 'output')} with no load")
+
 
 def check(options):
     report = Report()

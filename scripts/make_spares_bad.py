@@ -178,6 +178,22 @@ def write_eco_copies(options):
                          "reason": "a spare flop put to use"}]
     save("flop_used", flop_rows, apply_map(lines, flop_rows, existing), ["spare flops idle"],
          f"maps {flop} D to {target}")
+
+    # put a second spare output of the group on a new net
+    spare_outputs = sorted(name for name in idle if masters[plan[name]["master"]]["outputs"])
+    second = spare_outputs[-1]
+    second_pin = sorted(masters[plan[second]["master"]]["outputs"])[0]
+    driven_rows = rows + [{"instance": second, "pin": second_pin, "old_net": "", "new_net": target,
+                           "reason": "a second driver"}]
+    save("two_drivers", driven_rows, apply_map(lines, driven_rows, existing), ["new nets driven once"],
+         f"maps {second} {second_pin} onto {target} as well")
+
+    # drop the map row that gives the last new net its load
+    last = outputs[-1]["new_net"]
+    loads = [row for row in rows if row["new_net"] == last and row not in outputs]
+    unloaded_rows = [row for row in rows if row is not loads[-1]]
+    save("output_unloaded", unloaded_rows, apply_map(lines, unloaded_rows, existing), ["used outputs loaded"],
+         f"leaves {last} without its load {loads[-1]['instance']} {loads[-1]['pin']}")
     return 0
 
 
