@@ -170,7 +170,7 @@ eco2-unchanged-bad-job:
 
 eco2: $(foreach revision,$(ECO2_REVISIONS),$(ECO2_OUT)/$(revision)/final/$(TOP).gds)
 
-eco2-checks: eco2-check-base eco2-check-narrow eco2-check-layers-bad eco2-check-unchanged-bad
+eco2-checks: eco2-check-base eco2-check-narrow eco2-check-layers-bad eco2-check-unchanged-bad eco2-check-spares-bad
 
 # the testbench file list with the patched RTL, for the four-state reset run
 $(ECO2_OUT)/bench.f: $(ECO2_APPLIED)

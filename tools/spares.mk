@@ -16,7 +16,7 @@ ECO2_SPARES_PLAN ?= $(SPARES_PLAN)
 ECO2_SPARES_CHAINS ?= $(dir $(ECO2_SPARES_PLAN))scan_chains.tsv
 ECO2_SPARES_LOG ?= $(BUILD)/checks/spares_eco2/$(notdir $(patsubst %/final/$(TOP).def,%,$(ECO2_SPARES_DEF))).log
 SPARES_ECO2_BAD = $(BUILD)/checks/spares_eco2_bad
-SPARES_ECO2_BAD_CASES := half_tied floating unused_touched flop_used
+SPARES_ECO2_BAD_CASES := half_tied floating unused_touched flop_used two_drivers output_unloaded
 
 # Expand late, because narrow_setting and its settings file come from narrow.mk. The limit is
 # where the narrow revision's endcaps start.
