@@ -77,3 +77,7 @@ ci-eco2: eco2-src
 # the updater's unit testbench on the patched copy
 	@echo "ci: updater unit testbench on the patched RTL"
 	OUT=$(abspath $(BUILD))/eco2/unit_updater JOBS=4 bash $(ECO2_SRC)/tests/unit/updater/run.sh
+
+# the STATUS edge testbench on the patched copy
+	@echo "ci: STATUS edge testbench on the patched RTL"
+	SRC=$(abspath $(ECO2_SRC)) OUT=$(abspath $(BUILD))/eco2/unit JOBS=4 bash $(ECO2_DIR)/unit/run.sh
