@@ -81,3 +81,5 @@ ci-eco2: eco2-src
 # the STATUS edge testbench on the patched copy
 	@echo "ci: STATUS edge testbench on the patched RTL"
 	SRC=$(abspath $(ECO2_SRC)) OUT=$(abspath $(BUILD))/eco2/unit JOBS=4 bash $(ECO2_DIR)/unit/run.sh
+	@echo "ci: STATUS edge testbench against its faults"
+	SRC=$(abspath $(ECO2_SRC)) OUT=$(abspath $(BUILD))/eco2/unit_faults JOBS=4 bash $(ECO2_DIR)/unit/run.sh faults
