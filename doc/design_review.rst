@@ -578,3 +578,110 @@ specification and the change.
        ``reg_clk``) and finished the stage with the same figures. The plan
        now says so, and the flops stay free of dont_touch.
      - Not covered by a check. The trial is not part of the flow.
+
+Seventh review
+--------------
+
+ECO 2 adds STATUS bit 1 (``waiting``) as a metal-only change on revision B's
+spare cells. The rows below come from reading the requirements, the
+specification, the interface guide, the patches, the spare map and the ECO
+stage, and from timing and cone simulations on the ECO 2 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 46
+     - The crossing constraints state that data from ``reg_clk`` settles
+       within one ``clk`` period, but only the shift constraints source them.
+       Func mode times the crossing as a 1 ns path with clock latencies. With
+       a one-period budget and no latencies, ``xfer_rdata[1]`` goes from
+       +17.2 ps (revision B) to -25.0 ps (ECO 2) at SS, and ``xfer_rdata[10]``
+       and ``[11]`` already missed it in revision B.
+     - low
+     - None in this release. The address is loaded on the ``reg_clk`` edge
+       that raises the request, and the two-flop synchronizer gives it about
+       two ``clk`` periods, so the read value is stable when it is taken.
+       The crossings file should state two periods and func mode should
+       check them. The change needs no timing exception.
+     - Review timing run with the func constraints and the crossing budget;
+       sign-off ``slack``, ``crossings`` and ``constrained`` pass
+   * - 47
+     - The ECO stage routes every net that the map names again as a whole,
+       the tapped ones too, and the final stage reported only the new nets.
+       The address term ``_014210_`` went from M1 to M3 to M1 to M5, and the
+       worst path through it from +101.7 to +68.9 ps at SS.
+     - low
+     - Done. The final stage times every changed net at SS and FF
+       (``eco_nets.rpt``), and its worst figure is the stage's
+       ``eco_wns_slow_ps``. The worst slack of the block does not change.
+     - ECO 2 final stage on both revisions
+   * - 48
+     - The ECO 2 bench does not hit a read in the cycle in which a header is
+       taken or a bank is freed, a register-port reset while a header waits,
+       or a header held by hold with one tile in flight (0x2). The
+       interface guide argues these from the RTL.
+     - medium
+     - Done. A directed testbench on the patched RTL lands a read in the
+       cycle in which a header is taken (0x0) and in which a bank is freed
+       (0x2), pulses ``reg_rst_n`` while a header waits (0x3 after it), and
+       holds a header with one tile in flight (0x2). All six cases pass on
+       three seeds. Eight faults each fail exactly their listed cases, and
+       revision B's RTL fails cases 2 to 5.
+     - ``eco/eco2/unit`` in ``ci-eco2`` (run record "ECO 2: STATUS edge
+       testbench")
+   * - 49
+     - The spare check in ECO mode did not require each new net to have one
+       driver and each used spare output to have a load, so a map with an
+       open output or two outputs on one net would have passed.
+     - low
+     - Done. Two more checks, and two more broken copies
+       (``two_drivers.def``, ``output_unloaded.def``).
+     - ``eco2-check-spares-bad`` in ``make signoff``
+   * - 50
+     - Nothing in the ECO rules proves the new function equal to the patched
+       RTL at the changed register. The unchanged check shows only that
+       ``xfer_rdata[1]`` differs from revision B.
+     - low
+     - Sign-off's ``equiv`` and ``rtl`` checks of each ECO 2 configuration
+       compare the final netlist with the patched synthesis and the patched
+       RTL, and pass. A cone simulation of 262,144 vectors over revision B's
+       and the ECO netlist also found no mismatch against "STATUS read ?
+       header_waiting : revision B's value".
+     - Sign-off ``equiv`` and ``rtl`` of both ECO 2 configurations
+   * - 51
+     - The interface guide said that the shot input holds ready low with a
+       header waiting, while STATUS.waiting rises as soon as the header is at
+       the head of the buffer, with ready still high.
+     - low
+     - Done. The shot input paragraph now says when ready falls.
+     - Reading only
+   * - 52
+     - A header in the buffer's second slot, or at the port, reads 0 for one
+       cycle at most, because the word ahead of it always leaves the next
+       cycle.
+     - none
+     - None needed. The interface guide says the bit rises once the header
+       stands first in the input.
+     - Reading only
+   * - 53
+     - Capture patterns of the old netlist would differ at ``xfer_rdata[1]``
+       and see the used spares.
+     - none
+     - None needed. The project has no ATPG patterns. Chains and their order
+       are unchanged, and the scan shift run passes on both ECO 2 netlists.
+     - ``check-scan`` on both ECO 2 revisions
+   * - 54
+     - Only the GDS layer comparison and sign-off's ``frozen`` check protect
+       V5 and above, because the stage routes every changed net again as a
+       whole and a tapped net with wires on M6 would lose them.
+     - none
+     - None needed. The map taps only nets whose wiring lies on M1 to M5,
+       and both checks pass with no shape changed from V5 up. The stage runs
+       no antenna repair and no fill, and reports no antenna violation.
+     - ``eco2-check-layers-bad``, sign-off ``frozen``
