@@ -92,6 +92,8 @@ ci-macros:
 	tests/unit/macros/run.sh faults
 	@echo "ci: updater unit testbench"
 	OUT=$(abspath $(BUILD))/unit_updater tests/unit/updater/run.sh
+	@echo "ci: control and storage unit testbenches"
+	OUT=$(abspath $(BUILD))/unit_control tests/unit/control/run.sh
 
 # The base is laid out first, the narrow revision as an ECO on it, and ECO 2 on both as a change in
 # the metal layers alone. Revision B's two layouts are signed off side by side, then ECO 2's two,
