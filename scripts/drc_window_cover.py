@@ -55,12 +55,17 @@ def net_points(def_path, names):
     return points, die
 
 
-def window_of(x, y, size):
-    return (int(math.floor(x / size)), int(math.floor(y / size)))
+# A window's GDS holds every shape that reaches into the window, so rails and straps run on past
+# it. The narrowest and the flattest layer extents place it; the outline layers span the die.
+OUTLINE_LAYERS = ((235, 0), (100, 0))
 
 
-def checked_windows(folder, size):
-    """Windows that a sign-off DRC run cut out, by the centre of each window's GDS."""
+def window_of(x, y, pitch):
+    return (int(math.floor(x / pitch[0])), int(math.floor(y / pitch[1])))
+
+
+def checked_windows(folder, pitch):
+    """Windows that a sign-off DRC run cut out, by the centre of the cuts in each window's GDS."""
     windows = set()
     files = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not files:
@@ -68,8 +73,17 @@ def checked_windows(folder, size):
     for path in files:
         layout = kdb.Layout()
         layout.read(path)
-        box = layout.top_cell().dbbox()
-        windows.add(window_of(box.center().x, box.center().y, size))
+        boxes = []
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            box = layout.top_cell().dbbox_per_layer(index)
+            if (info.layer, info.datatype) not in OUTLINE_LAYERS and not box.empty():
+                boxes.append(box)
+        if not boxes:
+            sys.exit(f"windows: {path} holds no shape to place it by")
+        narrowest = min(boxes, key=lambda box: box.width())
+        flattest = min(boxes, key=lambda box: box.height())
+        windows.add(window_of(narrowest.center().x, flattest.center().y, pitch))
     return windows, len(files)
 
 
@@ -87,30 +101,33 @@ def main():
     if not points:
         sys.exit(f"windows: no routing of the changed nets in {args.final}")
 
+    # The sign-off deck splits the die into equal windows of about the nominal size.
+    columns = math.ceil(die[0] / args.size)
+    rows = math.ceil(die[1] / args.size)
+    pitch = (die[0] / columns, die[1] / rows)
+
     # every window that a changed net's routing passes through
     wired = set()
     for (x0, y0), (x1, y1) in zip(points, points[1:]):
         if abs(x0 - x1) > 0 and abs(y0 - y1) > 0:
-            wired.add(window_of(x0, y0, args.size))
+            wired.add(window_of(x0, y0, pitch))
             continue
-        steps = max(1, int(max(abs(x1 - x0), abs(y1 - y0)) / (args.size / 4)))
+        steps = max(1, int(max(abs(x1 - x0), abs(y1 - y0)) / (min(pitch) / 4)))
         for step in range(steps + 1):
-            wired.add(window_of(x0 + (x1 - x0) * step / steps, y0 + (y1 - y0) * step / steps, args.size))
-    columns = math.ceil(die[0] / args.size)
-    rows = math.ceil(die[1] / args.size)
-    lines = [f"windows: die {die[0]:.3f} x {die[1]:.3f} um, {columns * rows} windows of {args.size:g} um, "
-             f"{len(wired)} hold wires of the {len(names)} changed nets"]
+            wired.add(window_of(x0 + (x1 - x0) * step / steps, y0 + (y1 - y0) * step / steps, pitch))
+    lines = [f"windows: die {die[0]:.3f} x {die[1]:.3f} um, {columns * rows} windows of "
+             f"{pitch[0]:.3f} x {pitch[1]:.3f} um, {len(wired)} hold wires of the {len(names)} changed nets"]
 
     union = set()
     for run in args.runs:
         label, _, folder = run.partition("=")
-        windows, count = checked_windows(folder, args.size)
+        windows, count = checked_windows(folder, pitch)
         hits = windows & wired
         union |= hits
         lines.append(f"windows: {label}: {count} windows checked, {len(hits)} of them hold new wires")
     lines.append(f"windows: all runs: {len(union)} of the {len(wired)} windows with new wires checked")
-    lines.append("windows: with new wires, not checked: "
-                 + " ".join(f"({x * args.size:g},{y * args.size:g})" for x, y in sorted(wired - union)))
+    lines.append("windows: with new wires, not checked (column, row): "
+                 + " ".join(f"({x},{y})" for x, y in sorted(wired - union)))
     for line in lines:
         print(line)
     if args.output:
