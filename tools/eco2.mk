@@ -225,3 +225,32 @@ eco2-picture: $(ECO2_OUT)/base/final/$(TOP).def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture.tcl > $(ECO2_OUT)/base/final/picture.log 2>&1 \
 	    || { tail -20 $(ECO2_OUT)/base/final/picture.log; exit 1; }
 	grep "picture: highlighted" $(ECO2_OUT)/base/final/picture.log
+
+# DRC on three more samples of windows for each ECO 2 revision, side by side, and the count of
+# sampled windows that hold the change's new wires (sign-off's own sample from make signoff first)
+ECO2_DRC_SEEDS := 1 2 3
+ECO2_DRC_THREADS := 2
+
+.PHONY: eco2-drc-seeds eco2-drc-windows
+
+eco2-drc-seeds:
+	status=0; \
+	for revision in $(ECO2_REVISIONS); do \
+	    for seed in $(ECO2_DRC_SEEDS); do \
+	        config=signoff/$(TOP)_eco2.toml; \
+	        test $$revision = base || config=signoff/$(TOP)_narrow_eco2.toml; \
+	        signoff run $$config --only drc --seed $$seed --out $(ECO2_OUT)/drc_$${revision}_seed$$seed \
+	            -j $(ECO2_DRC_THREADS) > $(ECO2_OUT)/drc_$${revision}_seed$$seed.log 2>&1 & \
+	    done; \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	grep -h "drc  \|SIGNOFF" $(ECO2_OUT)/drc_*_seed*.log; \
+	exit $$status
+
+eco2-drc-windows:
+	for revision in $(ECO2_REVISIONS); do \
+	    python3 scripts/drc_window_cover.py $(ECO2_OUT)/$$revision/final/$(TOP).def \
+	        $(ECO2_OUT)/$$revision/6_eco2/changed_nets.txt signoff=$(ECO2_OUT)/$$revision/signoff/drc \
+	        $(foreach seed,$(ECO2_DRC_SEEDS),seed$(seed)=$(ECO2_OUT)/drc_$${revision}_seed$(seed)/drc) \
+	        -o $(ECO2_OUT)/$$revision/checks/drc_windows.txt || exit 1; \
+	done
