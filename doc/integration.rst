@@ -32,7 +32,7 @@ build. Release 1.4 takes ECO 1 into the RTL and adds spare cells (section
 "Revision B"), and keeps the outline, pins, pin order, layers and abstract of
 release 1.3 (see "Revision history" at the end). Release 1.5 adds ECO 2 in
 the metal layers (section "ECO 2", run record "Release 1.5: metal-only ECO
-2"). Its clean ``make signoff`` of ``COMMIT15`` laid out revision B again with
+2"). Its clean ``make signoff`` of ``aa4bc87`` laid out revision B again with
 the same final DEFs, so the revision B figures hold for both releases, and
 the ECO 2 revisions give the same clock, pin and power figures.
 
@@ -378,7 +378,9 @@ changes"). For integration this means:
 
 - Take the netlist, the SPEF and both Liberty models of release 1.5, because
   the netlist and the parasitics of the changed nets are new. The SDC is
-  unchanged.
+  unchanged. The flat port timing moved by at most 1.1 ps against revision
+  B's (``shot_in_ready``, minimum clock to output at SS), and every other
+  arc by at most 0.1 ps.
 - Nothing changes at the boundary. ``diff`` of each ECO 2 revision's
   ``pins.csv`` and ``pec_engine.lef`` against revision B's (release 1.4)
   prints nothing, and their MD5s are those of the table in section
@@ -438,7 +440,7 @@ release     outline (w x h)         change
                                     STATUS bit 1 (waiting) from seven spare
                                     cells, masks M1 to M5 and V1 to V4 made
                                     again (make signoff on a clean checkout
-                                    of ``COMMIT15``, release bars of both
+                                    of ``aa4bc87``, release bars of both
                                     ECO 2 configurations passed on the same
                                     build)
 =========== ======================= ==========================================

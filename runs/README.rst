@@ -243,6 +243,15 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 0
      - 0
      - 57,991 cells with 1,368 spares, 50.88% and 52.47%, 78.8 mW
+   * - release 1.5, revision B and metal-only ECO 2 on both revisions, from a clean checkout
+     - ``aa4bc87``
+     - sign-off (PASS, all four, make exit status @@STATUS); release bars (PASS, both ECO 2 configurations, on the same build)
+     - +20.3, +20.3, @@SETUP4
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 57,991 cells with 7 spares used, 16 nets routed again on M2 to M5, masks V5 to M9 unchanged, 78.8 mW
 
 Records: ``synth_first.rst`` (threshold-voltage mix and worst paths),
 ``signoff_first.rst`` (the first full sign-off, failures by class),
@@ -256,5 +265,9 @@ carry store, and its sign-off), ``release.rst`` (release 1.0),
 power of release 1.1 split by group, unit, clock tree part and macro, before
 release 1.2's recovery), ``release_1_2.rst`` (release 1.2, the macro access
 gates), ``eco1_bench.rst`` (the testbench of ECO 1), ``eco1.rst``
-(release 1.3, ECO 1 on both revisions with the pins held) and ``rev_b.rst``
-(release 1.4, revision B with ECO 1 in the RTL and spare cells).
+(release 1.3, ECO 1 on both revisions with the pins held), ``rev_b.rst``
+(release 1.4, revision B with ECO 1 in the RTL and spare cells),
+``setup_path_1_4.rst`` (the worst setup path of release 1.4 against release
+1.3), ``eco2_bench.rst`` and ``eco2_status_edges.rst`` (the testbenches of
+ECO 2) and ``eco2.rst`` (release 1.5, the metal-only ECO 2 on both
+revisions).
