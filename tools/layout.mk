@@ -2,7 +2,7 @@
 
 LAYOUT_DIR ?= $(BUILD)/layout
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
-LAYOUT_SDC ?= $(FUNC_SDC)
+LAYOUT_SDC ?= $(FLOW_SDC)
 LAYOUT_THREADS := $(THREADS)
 LAYOUT_TOOL := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 LAYOUT_HOOKS := tools/layout_hooks.tcl

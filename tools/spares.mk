@@ -8,16 +8,6 @@ SPARES_LOGS = $(BUILD)/checks/spares
 SPARES_BAD = $(BUILD)/checks/spares_bad
 SPARES_BAD_CASES := moved resized unlocked east rewired stitched clocked group_removed
 
-# ECO 2 spare map and the layout it is checked on, with the plan and chains of that layout's start
-SPARES_FINAL_DEF = $(LAYOUT_DIR)/final/$(TOP).def
-ECO2_SPARE_MAP ?= eco/eco2/spare_map.csv
-ECO2_SPARES_DEF ?= $(BUILD)/eco2/base/final/$(TOP).def
-ECO2_SPARES_PLAN ?= $(SPARES_PLAN)
-ECO2_SPARES_CHAINS ?= $(dir $(ECO2_SPARES_PLAN))scan_chains.tsv
-ECO2_SPARES_LOG ?= $(BUILD)/checks/spares_eco2/$(notdir $(patsubst %/final/$(TOP).def,%,$(ECO2_SPARES_DEF))).log
-SPARES_ECO2_BAD = $(BUILD)/checks/spares_eco2_bad
-SPARES_ECO2_BAD_CASES := half_tied floating unused_touched flop_used two_drivers output_unloaded
-
 # Expand late, because narrow_setting and its settings file come from narrow.mk. The limit is
 # where the narrow revision's endcaps start.
 SPARE_EAST_LIMIT = $(call narrow_setting,$$EAST_STRIP_LEFT)
@@ -47,8 +37,7 @@ define spares_reject
 	test $$failed = 0
 endef
 
-.PHONY: check-spares narrow-check-spares check-spares-bad eco2-check-spares eco2-check-spares-bad \
-    spare-tables spare-picture
+.PHONY: check-spares narrow-check-spares check-spares-bad spare-tables spare-picture
 
 # check the latest base stage against the plan from placement
 check-spares: check-layout-stage
@@ -73,28 +62,6 @@ check-spares-bad:
 	python3 scripts/make_spares_bad.py $(SPARES_BASE_DEF) $(SPARES_PLAN) $(SPARES_BAD) --lef $(LAYOUT_LEFS) \
 	    --chains $(SPARES_CHAINS)
 	$(call spares_reject,$(SPARES_BAD),$(SPARES_BAD_CASES),$(call spares_check_args,$(SPARES_PLAN),$(SPARES_CHAINS)))
-
-# check a layout that applies the ECO 2 spare map, for example
-#   make eco2-check-spares ECO2_SPARES_DEF=build/eco2/narrow/final/pec_engine.def ECO2_SPARES_PLAN=build/narrow/base/spares.tsv
-eco2-check-spares:
-	@echo "eco2: spare cells of $(ECO2_SPARES_DEF) under $(ECO2_SPARE_MAP)"
-	mkdir -p $(dir $(ECO2_SPARES_LOG))
-	python3 scripts/check_spares.py $(ECO2_SPARES_DEF) --map $(ECO2_SPARE_MAP) \
-	    $(call spares_check_args,$(ECO2_SPARES_PLAN),$(ECO2_SPARES_CHAINS)) 2>&1 | tee $(ECO2_SPARES_LOG)
-	test "$$(tail -1 $(ECO2_SPARES_LOG))" = "spares: passed"
-
-# The copy with the map applied as written must pass, and each broken one must fail under its own map.
-eco2-check-spares-bad:
-	@echo "checks: the ECO spare check must reject broken copies of $(SPARES_FINAL_DEF) under $(ECO2_SPARE_MAP)"
-	rm -rf $(SPARES_ECO2_BAD)
-	python3 scripts/make_spares_bad.py $(SPARES_FINAL_DEF) $(SPARES_PLAN) $(SPARES_ECO2_BAD) --lef $(LAYOUT_LEFS) \
-	    --map $(ECO2_SPARE_MAP)
-	python3 scripts/check_spares.py $(SPARES_ECO2_BAD)/applied.def --map $(SPARES_ECO2_BAD)/applied.csv \
-	    $(call spares_check_args,$(SPARES_PLAN),$(SPARES_CHAINS)) > $(SPARES_ECO2_BAD)/applied.log 2>&1 \
-	    || { grep -h "^FAIL\|^spares:" $(SPARES_ECO2_BAD)/applied.log; exit 1; }
-	@echo "checks: applied.def passed"
-	$(call spares_reject,$(SPARES_ECO2_BAD),$(SPARES_ECO2_BAD_CASES),--map $(SPARES_ECO2_BAD)/$$case.csv \
-	    $(call spares_check_args,$(SPARES_PLAN),$(SPARES_CHAINS)))
 
 # write the hand-off tables of both final layouts
 spare-tables:

@@ -45,7 +45,7 @@ space := $(empty) $(empty)
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@echo "synthesis: $(TOP), TAPS=$(TAPS), slow corner, $(SYNTH_VTS)"
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FUNC_SDC) SYNTH_TAPS=$(TAPS) SYNTH_THREADS=$(THREADS) \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FLOW_SDC) SYNTH_TAPS=$(TAPS) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL_FILES)" \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -134,7 +134,7 @@ sim-rtl: $(RTL_FILES)
 $(PLACED_CHECK_PASS): $(PLACED_DEF) scripts/check_placed.tcl $(SDC_FILES)
 	@echo "placed design: constraints, macros and supplies"
 	mkdir -p $(@D)
-	for mode in func shift; do \
+	for mode in func func_1100mhz shift; do \
 	    PLACED_DEF=$(PLACED_DEF) CHECK_MODE=$$mode laypnr -exit scripts/check_placed.tcl > $(@D)/placed_$$mode.log 2>&1 \
 	        || { grep -h "^fault\|ERROR" $(@D)/placed_$$mode.log | head -20; grep -h "^check:" $(@D)/placed_$$mode.log; exit 1; }; \
 	    grep -h "^check:" $(@D)/placed_$$mode.log; \

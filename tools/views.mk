@@ -4,7 +4,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS_SCRATCH := $(BUILD)/views_scratch
 VIEWS_TOOL := laypnr -threads $(THREADS) -no_splash -exit
 VIEW_CORNERS := slow fast
-VIEW_MODES := func shift
+VIEW_MODES := func func_1100mhz shift
 VIEW_COPIES := gds odb def v spef
 VIEW_LAYOUT_FILES := odb def v sdc spef gds
 VIEW_SIGNOFF_REPORT := $(BUILD)/signoff_full/report.json
@@ -13,12 +13,10 @@ VIEW_LOG_FAULTS := ERROR|Error|FAIL|Warning: There (is|are) [0-9]+|STA-[0-9]+\].
 
 BASE_LAYOUT_FINAL := $(BUILD)/layout/final
 NARROW_LAYOUT_FINAL := $(or $(NARROW_DIR),$(BUILD)/narrow)/final
-ECO2_BASE_LAYOUT_FINAL := $(BUILD)/eco2/base/final
-ECO2_NARROW_LAYOUT_FINAL := $(BUILD)/eco2/narrow/final
 
 # The views follow the content of the routed layout, not its dates, so that a layout stamp that
 # only moved does not send make back through place and route. A layout that is missing is built.
-view_goals := $(filter views views-base views-narrow views-eco2 views-eco2-base views-eco2-narrow $(VIEWS_DIR)/%,$(MAKECMDGOALS))
+view_goals := $(filter views views-base views-narrow $(VIEWS_DIR)/%,$(MAKECMDGOALS))
 
 # $(1) revision, $(2) final layout folder
 define view_rules
@@ -101,19 +99,11 @@ endef
 
 $(eval $(call view_rules,$(TOP),$(BASE_LAYOUT_FINAL)))
 $(eval $(call view_rules,$(TOP)_narrow,$(NARROW_LAYOUT_FINAL)))
-$(eval $(call view_rules,$(TOP)_eco2,$(ECO2_BASE_LAYOUT_FINAL)))
-$(eval $(call view_rules,$(TOP)_narrow_eco2,$(ECO2_NARROW_LAYOUT_FINAL)))
 
-.PHONY: views views-base views-narrow views-eco2 views-eco2-base views-eco2-narrow
+.PHONY: views views-base views-narrow
 
-views: views-base views-narrow views-eco2
-
-views-eco2: views-eco2-base views-eco2-narrow
+views: views-base views-narrow
 
 views-base: $($(TOP)_TARGETS)
 
 views-narrow: $($(TOP)_narrow_TARGETS)
-
-views-eco2-base: $($(TOP)_eco2_TARGETS)
-
-views-eco2-narrow: $($(TOP)_narrow_eco2_TARGETS)
