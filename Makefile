@@ -10,9 +10,15 @@ TAPS := 11
 BUILD := build
 THREADS := 6
 SIGNOFF_CONFIG := signoff/$(TOP).toml
+FAST_CONFIG := signoff/$(TOP)_1100mhz.toml
+FAST_NARROW_CONFIG := signoff/$(TOP)_narrow_1100mhz.toml
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks ci-eco2
+CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks
+# Functional constraints of each speed grade. Synthesis and layout work to the faster one, and
+# sign-off judges the same layouts at both.
 FUNC_SDC := constraints/$(TOP)_func.sdc
+FAST_FUNC_SDC := constraints/$(TOP)_func_1100mhz.sdc
+FLOW_SDC := $(FAST_FUNC_SDC)
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
 # design sources, in the order design.json gives them
@@ -34,11 +40,10 @@ PLACED_NETLIST = $(BUILD)/layout/3_place/$(TOP).v
 
 export FLOW_HOME ?= /opt/orfs/flow
 
--include eco/eco2/rules.mk
 include tools/tools.mk
--include tools/eco2.mk
 
-.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base signoff-checks release release-revision-b release-base release-narrow clean
+.PHONY: synth equivalence bench sim place route gds ci $(CI_STEPS) signoff signoff-base signoff-fast signoff-fast-narrow \
+    signoff-checks release release-base release-narrow release-fast release-fast-narrow clean
 
 synth: $(SYNTH_SUMMARY)
 
@@ -94,36 +99,44 @@ ci-macros:
 	OUT=$(abspath $(BUILD))/unit_updater tests/unit/updater/run.sh
 	@echo "ci: control and storage unit testbenches"
 	OUT=$(abspath $(BUILD))/unit_control tests/unit/control/run.sh
+	@echo "ci: STATUS edge testbench and its faults"
+	OUT=$(abspath $(BUILD))/unit_status tests/unit/status/run.sh tests
+	OUT=$(abspath $(BUILD))/unit_status_faults tests/unit/status/run.sh faults
 
-# The base is laid out first, the narrow revision as an ECO on it, and ECO 2 on both as a change in
-# the metal layers alone. Revision B's two layouts are signed off side by side, then ECO 2's two,
-# while the project's own checks cover the targets that the sign-off command does not measure. The
-# hand-off views are written last, from the signed-off layouts.
+# The base is laid out first and the narrow revision as an ECO on it. Both layouts are signed off
+# side by side at the 1.0 GHz grade, then at the 1.1 GHz grade, while the project's own checks cover
+# the targets that the sign-off command does not measure. The hand-off views are written last, from
+# the signed-off layouts.
 signoff:
 	$(MAKE) gds
 	$(MAKE) narrow
-	$(MAKE) eco2 $(ECO2_NETLIST)
 	status=0; \
 	$(MAKE) layout-check || status=1; \
 	$(MAKE) -k -j 2 signoff-base narrow-signoff || status=1; \
-	$(MAKE) -k -j 3 eco2-signoff-base eco2-signoff-narrow signoff-checks || status=1; \
+	$(MAKE) -k -j 3 signoff-fast signoff-fast-narrow signoff-checks || status=1; \
 	$(MAKE) views || status=1; \
 	exit $$status
 
 signoff-checks:
-	$(MAKE) -k checks narrow-equivalence eco2-checks
+	$(MAKE) -k checks narrow-equivalence
 
 signoff-base: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff_full -j $(THREADS)
 
-# The release bars on both ECO 2 revisions, judged on the layouts, checks and views that `make signoff`
-# left in build/. Nothing is built here: a missing file fails its check. No item may be open.
-release:
-	$(MAKE) -k -j 2 eco2-release-base eco2-release-narrow
+signoff-fast: gds
+	signoff run $(FAST_CONFIG) --out $(BUILD)/signoff_1100mhz -j $(THREADS)
 
-# revision B's release bars, which stand while its final DEFs are those of its release
-release-revision-b:
-	$(MAKE) -k -j 2 release-base release-narrow
+signoff-fast-narrow: narrow
+	signoff run $(FAST_NARROW_CONFIG) --out $(NARROW_DIR)/signoff_1100mhz -j $(THREADS)
+
+# The release bars of both revisions at both grades, judged on the layouts, checks and views that
+# `make signoff` left in build/. Nothing is built here: a missing file fails its check. No item may
+# be open.
+release:
+	status=0; \
+	$(MAKE) -k -j 2 release-base release-narrow || status=1; \
+	$(MAKE) -k -j 2 release-fast release-fast-narrow || status=1; \
+	exit $$status
 
 release-base:
 	signoff run $(SIGNOFF_CONFIG) --release --out $(BUILD)/release/base -j $(THREADS)
@@ -131,5 +144,11 @@ release-base:
 release-narrow:
 	signoff run $(NARROW_CONFIG) --release --out $(BUILD)/release/narrow -j $(THREADS)
 
+release-fast:
+	signoff run $(FAST_CONFIG) --release --out $(BUILD)/release/base_1100mhz -j $(THREADS)
+
+release-fast-narrow:
+	signoff run $(FAST_NARROW_CONFIG) --release --out $(BUILD)/release/narrow_1100mhz -j $(THREADS)
+
 clean:
-	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow eco2 views views_scratch bench ci signoff signoff_full release checks) $(EQ_ROOT)
+	rm -rf $(addprefix $(BUILD)/,synth sim layout narrow views views_scratch bench ci signoff signoff_full signoff_1100mhz release checks) $(EQ_ROOT)

@@ -71,7 +71,7 @@
       "+test=reset_core",
       "+test=reset_reg",
       "+test=reset_both",
-      "+test=hold"
+      "+test=hold +then=status_eco2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -234,8 +234,3 @@ set MIN_CLK_ROUTING_LAYER M4
 set MAX_ROUTING_LAYER M7
 set ROUTING_LAYER_ADJUSTMENT 0.25
 set DETAILED_ROUTE_END_ITERATION 64
-
-# metal-only ECO
-# Changed nets route on M2 to M5 alone, so that M6 and above, with the straps and their vias, keep every shape.
-set ECO_MIN_ROUTING_LAYER M2
-set ECO_MAX_ROUTING_LAYER M5

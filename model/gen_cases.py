@@ -67,6 +67,8 @@ class Case:
         self.engine = pm.Engine(taps)
         self.commands = []
         self.cycles = 0
+        # STATUS reads of the status_eco2 case: (target, command index, value)
+        self.status_reads = []
 
     # commands
 
@@ -80,6 +82,9 @@ class Case:
         self.commands.append(f"reg R {address:02x} {data:08x}")
         self.cycles += REGISTER_ACCESS_CYCLES
         return data
+
+    def status(self, target):
+        self.status_reads.append((target, len(self.commands), self.read(pm.REG_STATUS)))
 
     def word(self, value):
         self.engine.word(value)
@@ -95,7 +100,12 @@ class Case:
         self.commands.append("drain")
 
     def outstall(self, cycles):
+        self.engine.outstall()
         self.commands.append(f"outstall {cycles}")
+
+    def pass_words(self):
+        self.engine.pass_words()
+        self.commands.append("pass")
 
     def reset(self, kind, cycles=pm.RESET_MIN_CYCLES):
         self.engine.reset(kind != "reg", cycles)
@@ -817,6 +827,144 @@ def run_edges_class(case, rng):
     run_class_limits(case, rng)
 
 
+# STATUS bit 1 (waiting) around headers, hold, bank use and core resets
+
+# The stall must outlast two tiles, the third header and three register accesses, about
+# 600 clk cycles in all.
+BANK_STALL = 5000
+
+# headers sent into an open tile while a read passes them, each at the head for one cycle
+INSIDE_HEADERS = 300
+
+STATUS_TARGETS = {
+    "hold set, no header": 0x1,
+    "header waiting on hold": 0x3,
+    "hold cleared, header taken": 0x0,
+    "tile done after the taken header": 0x1,
+    "header inside an open tile": 0x0,
+    "third header waiting for a bank": 0x2,
+    "third header waiting on hold and for a bank": 0x2,
+    "hold cleared, third header still waiting for a bank": 0x2,
+    "bank freed, third header taken": 0x0,
+    "header waiting across a core reset": 0x3,
+    "after a core reset": 0x1,
+    "header waiting for a bank across a core reset": 0x2,
+}
+
+
+def small_tile(case, rng, target_select=0):
+    case.tile(16, 4, row_shots(rng, 16, 4, 6), target_select)
+
+
+def two_stalled_tiles(case, rng):
+    case.drain()
+    case.outstall(BANK_STALL)
+    for target_select in (0, 1):
+        case.tile(16, 4, row_shots(rng, 16, 4, 6), target_select)
+
+
+def run_status_eco2(case, rng):
+    case.comment("core reset, so that the case starts alike after any run")
+    case.reset("core")
+    case.program(WORKLOAD_SET)
+
+    case.comment("hold set with no header, then a header waiting on hold")
+    case.write(pm.REG_CONTROL, 1)
+    case.status("hold set, no header")
+    case.header(16, 4, 2)
+    case.status("header waiting on hold")
+    case.read(pm.REG_CONTROL)
+    case.status("header waiting on hold")
+
+    case.comment("hold cleared, the header taken and its tile sent")
+    case.write(pm.REG_CONTROL, 0)
+    case.status("hold cleared, header taken")
+    words = row_shots(rng, 16, 4, 6)
+    case.shots(words)
+    case.end(16, 4, len(words))
+    case.drain()
+    case.status("tile done after the taken header")
+
+    case.comment("headers inside an open tile with hold set, one read passing them")
+    words = row_shots(rng, 16, 4, 6)
+    case.header(16, 4, 1)
+    case.shots(words[:10])
+    case.write(pm.REG_CONTROL, 1)
+    case.status("header inside an open tile")
+    case.pass_words()
+    for _ in range(INSIDE_HEADERS):
+        case.header(rng.randint(1, 128), rng.randint(1, 64), rng.randrange(4))
+    case.status("header inside an open tile")
+    case.read(pm.REG_PROTOCOL)
+    case.shots(words[10:])
+    case.end(16, 4, len(words))
+    case.write(pm.REG_CONTROL, 0)
+    case.drain()
+    case.status("tile done after the taken header")
+
+    case.comment("third header while two tiles are held by a stalled output")
+    two_stalled_tiles(case, rng)
+    case.header(16, 4, 3)
+    case.status("third header waiting for a bank")
+    case.status("third header waiting for a bank")
+    case.drain()
+    case.status("bank freed, third header taken")
+    words = row_shots(rng, 16, 4, 6)
+    case.shots(words)
+    case.end(16, 4, len(words))
+    case.drain()
+    case.status("tile done after the taken header")
+
+    case.comment("third header on hold, then hold cleared while both banks are still in use")
+    two_stalled_tiles(case, rng)
+    case.write(pm.REG_CONTROL, 1)
+    case.header(16, 4, 0)
+    case.status("third header waiting on hold and for a bank")
+    case.write(pm.REG_CONTROL, 0)
+    case.status("hold cleared, third header still waiting for a bank")
+    case.drain()
+    case.status("bank freed, third header taken")
+    words = row_shots(rng, 16, 4, 6)
+    case.shots(words)
+    case.end(16, 4, len(words))
+    case.drain()
+    case.read(pm.REG_TILES)
+
+    case.comment("core reset while a header waits on hold")
+    case.write(pm.REG_CONTROL, 1)
+    case.header(16, 4, 1)
+    case.status("header waiting across a core reset")
+    case.reset("core")
+    case.status("after a core reset")
+    case.read(pm.REG_CONTROL)
+    case.program(WORKLOAD_SET)
+
+    case.comment("core reset while a header waits for a bank")
+    two_stalled_tiles(case, rng)
+    case.header(16, 4, 2)
+    case.status("header waiting for a bank across a core reset")
+    case.reset("core")
+    case.status("after a core reset")
+
+    case.comment("a tile after the resets, header in the first cycle after release")
+    case.reset("core")
+    small_tile(case, rng)
+    case.drain()
+    case.status("tile done after the taken header")
+    case.read(pm.REG_TILES)
+
+
+def check_status_reads(case):
+    counts = dict.fromkeys(STATUS_TARGETS, 0)
+    wrong = []
+    for target, line, value in case.status_reads:
+        counts[target] += 1
+        if value != STATUS_TARGETS[target]:
+            wrong.append(f"commands.txt line {line + 1}: STATUS {value} for '{target}', the rule gives {STATUS_TARGETS[target]}")
+    return counts, wrong
+
+
+
 RUNS = {
     "workload": (run_workload, 101),
     "sizes": (run_sizes, 202),
@@ -831,6 +979,9 @@ RUNS = {
     "reset_reg": (run_reset_reg, 808),
     "reset_both": (run_reset_both, 909),
     "hold": (run_hold, 1010),
+    # The sign-off command allows twelve bench runs, so the hold run reads this case after its own
+    # (+then=status_eco2).
+    "status_eco2": (run_status_eco2, 2525),
 }
 
 
@@ -864,7 +1015,17 @@ def main(argv=None):
         with open(os.path.join(folder, "commands.txt")) as handle:
             expected, mismatches = pm.run_commands(handle.readlines(), options.taps)
         same = pm.expected_lines(expected) == pm.read_expected(os.path.join(folder, "expected.txt"))
-        if not same or mismatches:
+        failed = not same or mismatches
+        if case.status_reads:
+            counts, wrong = check_status_reads(case)
+            for target, count in counts.items():
+                print(f"  {target:52s} {STATUS_TARGETS[target]:2d} {count:3d}{'' if count else '  MISSING'}")
+            for message in wrong:
+                print(f"  {message}")
+            missing = [target for target, count in counts.items() if not count]
+            print(f"{name}: {len(wrong)} STATUS reads against the rule, {len(missing)} targets missing")
+            failed = failed or wrong or missing
+        if failed:
             failures += 1
         print(f"{name:11s} tiles {case.engine.tile_count:3d}  words {case.word_count():6d}"
               f"  commands {len(case.commands):6d}  about {case.cycles:7d} cycles"

@@ -307,6 +307,11 @@ class Engine:
     # later words have been transferred, to cover the intake's input buffering.
     SETTLE_WORDS = 3
 
+    # ECO 2: a tile of this many words or more cannot hand its last word to a
+    # stalled output, because the result queue, the skid word and the port word
+    # hold fewer. Two such tiles closed under one stall keep both banks in use.
+    STALL_HELD_WORDS = 16
+
     def __init__(self, taps=11):
         self.taps = taps
         self.half = half_width(taps)
@@ -324,6 +329,8 @@ class Engine:
         self.waiting_header = None
         self.pending = 0
         self.unsettled = 0
+        self.stall_held = None
+        self.passing = None
 
     # resets as commands
 
@@ -342,6 +349,18 @@ class Engine:
     def drain(self):
         self.pending = 0
         self.unsettled = 0
+        self.stall_held = None
+
+    # Count the tiles that a stall keeps in flight. Only a stall that starts
+    # with no tile pending is followed, since an older tile may have left.
+    def outstall(self):
+        if self.stall_held is None and not self.pending:
+            self.stall_held = 0
+
+    # The next access may be served while the words sent after this point are
+    # still on their way, so only a read that no such word can change is kept.
+    def pass_words(self):
+        self.passing = (self.tile, self.tile_count)
 
     # registers
 
@@ -356,6 +375,8 @@ class Engine:
 
     def reg_write(self, address, data):
         address &= 0xFF
+        if self.passing is not None:
+            raise ModelError("write passed the words ahead of it")
         if address not in WRITABLE:
             return
         if self.unsettled:
@@ -369,6 +390,12 @@ class Engine:
 
     def reg_read(self, address):
         address &= 0xFF
+        if self.passing is not None:
+            tile, closed = self.passing
+            self.passing = None
+            if address != REG_STATUS or self.tile is None or self.tile is not tile or self.tile_count != closed:
+                raise ModelError("read passed words that may change its value")
+            return 0
         if address in WRITABLE:
             return self.registers[address]
         if address in (REG_EXCLUDED, REG_DISCARDED, REG_PROTOCOL) and self.unsettled:
@@ -384,14 +411,28 @@ class Engine:
                 raise ModelError("TILES read while tiles may still be in flight")
             return self.tiles
         if address == REG_STATUS:
-            if self.waiting_header is not None or self.unsettled:
-                raise ModelError("STATUS read while a header waits")
-            if self.tile is not None:
-                return 0
-            if self.pending:
-                raise ModelError("STATUS read while tiles may still be in flight")
-            return 1
+            return self.status()
         return 0
+
+    # ECO 2: STATUS bit 1 is a header that waits at the shot input, on
+    # CONTROL.hold or for a bank, and bit 0 is idle.
+    def status(self):
+        banks_full = self.stall_held is not None and self.stall_held >= 2
+        bank_wait = (banks_full and self.unsettled == self.SETTLE_WORDS
+                     and self.tile is not None and not self.tile.records)
+        if self.waiting_header is not None or bank_wait:
+            if banks_full:
+                return 2
+            if self.pending:
+                raise ModelError("STATUS read while a header waits and tiles may still be in flight")
+            return 3
+        if self.unsettled:
+            raise ModelError("STATUS read while a header may wait for a bank")
+        if self.tile is not None:
+            return 0
+        if self.pending:
+            raise ModelError("STATUS read while tiles may still be in flight")
+        return 1
 
     # shot stream
 
@@ -451,12 +492,14 @@ class Engine:
         self.pending += 1
         self.tiles = (self.tiles + 1) & COUNTER_MASK
         self.tile_count += 1
+        if self.stall_held is not None and len(tile.records) >= self.STALL_HELD_WORDS:
+            self.stall_held += 1
 
 
 # command files
 
 COMMAND_FIELDS = {"reg": 4, "word": 2, "idle": 2, "drain": 1, "outstall": 2, "reset": 3, "figure": 2,
-                  "burst": 3}
+                  "burst": 3, "pass": 1}
 
 
 def run_commands(lines, taps=11):
@@ -471,6 +514,8 @@ def run_commands(lines, taps=11):
         try:
             if COMMAND_FIELDS.get(command) != len(fields):
                 raise ModelError(f"cannot read '{text}'")
+            if engine.passing is not None and command not in ("word", "idle", "reg"):
+                raise ModelError("only a read may pass the words ahead of it")
             if command == "reg" and fields[1] == "W":
                 engine.reg_write(int(fields[2], 16), int(fields[3], 16))
             elif command == "reg" and fields[1] == "R":
@@ -492,8 +537,13 @@ def run_commands(lines, taps=11):
                 int(fields[1], 10)
                 int(fields[2], 10)
                 engine.drain()
-            elif command in ("idle", "outstall"):
+            elif command == "outstall":
                 int(fields[1], 10)
+                engine.outstall()
+            elif command == "idle":
+                int(fields[1], 10)
+            elif command == "pass":
+                engine.pass_words()
         except ValueError as error:
             raise ModelError(f"line {number}: cannot read '{text}' ({error})") from error
         except ModelError as error:

@@ -537,6 +537,127 @@ def test_write_after_a_header_that_may_wait_for_a_bank():
     engine.reg_write(pm.REG_TARGET, 1)
 
 
+# ECO 2: STATUS bit 1, a header waiting at the shot input
+
+def held_tile(engine, count=pm.Engine.STALL_HELD_WORDS):
+    send_tile(engine, 4, 1, [pm.shot_word(4 * shot, 0, 3, 3, 9) for shot in range(count)])
+
+
+def test_status_shows_a_header_waiting_on_hold():
+    engine = pm.Engine()
+    program(engine)
+    engine.reg_write(pm.REG_CONTROL, 1)
+    assert engine.reg_read(pm.REG_STATUS) == 1
+    engine.word(pm.header_word(1, 1))
+    assert engine.reg_read(pm.REG_STATUS) == 3
+    engine.reg_write(pm.REG_CONTROL, 0)
+    assert engine.reg_read(pm.REG_STATUS) == 0
+    engine.word(pm.end_word())
+    engine.drain()
+    assert engine.reg_read(pm.REG_STATUS) == 1
+
+
+def test_status_on_hold_needs_a_drain():
+    engine = pm.Engine()
+    program(engine)
+    send_tile(engine, 1, 1, [pm.shot_word(0, 0, 15, 15, 9)])
+    engine.reg_write(pm.REG_CONTROL, 1)
+    engine.word(pm.header_word(1, 1))
+    with pytest.raises(pm.ModelError):
+        engine.reg_read(pm.REG_STATUS)
+
+
+def test_status_shows_a_third_header_waiting_for_a_bank():
+    engine = pm.Engine()
+    program(engine)
+    engine.outstall()
+    held_tile(engine)
+    held_tile(engine)
+    engine.word(pm.header_word(1, 1))
+    assert engine.reg_read(pm.REG_STATUS) == 2
+    assert engine.reg_read(pm.REG_STATUS) == 2
+    engine.drain()
+    assert engine.reg_read(pm.REG_STATUS) == 0
+
+
+def test_hold_cleared_while_both_banks_are_in_use():
+    engine = pm.Engine()
+    program(engine)
+    engine.outstall()
+    held_tile(engine)
+    held_tile(engine)
+    engine.reg_write(pm.REG_CONTROL, 1)
+    engine.word(pm.header_word(1, 1))
+    assert engine.reg_read(pm.REG_STATUS) == 2
+    engine.reg_write(pm.REG_CONTROL, 0)
+    assert engine.reg_read(pm.REG_STATUS) == 2
+    with pytest.raises(pm.ModelError):
+        engine.reg_write(pm.REG_TARGET, 1)
+
+
+@pytest.mark.parametrize("case", ["no stall", "stall after a tile", "short tile"])
+def test_bank_wait_needs_two_tiles_held_by_a_stall(case):
+    engine = pm.Engine()
+    program(engine)
+    if case == "stall after a tile":
+        held_tile(engine)
+        engine.outstall()
+    else:
+        if case == "short tile":
+            engine.outstall()
+        held_tile(engine, pm.Engine.STALL_HELD_WORDS - (case == "short tile"))
+    held_tile(engine)
+    engine.word(pm.header_word(1, 1))
+    with pytest.raises(pm.ModelError):
+        engine.reg_read(pm.REG_STATUS)
+
+
+def test_header_inside_a_tile_does_not_wait():
+    engine = pm.Engine()
+    program(engine)
+    engine.word(pm.header_word(1, 1))
+    engine.reg_write(pm.REG_CONTROL, 1)
+    engine.word(pm.header_word(1, 1))
+    assert engine.reg_read(pm.REG_STATUS) == 0
+    assert engine.reg_read(pm.REG_PROTOCOL) == 1
+
+
+def test_core_reset_drops_a_waiting_header():
+    engine = pm.Engine()
+    program(engine)
+    engine.reg_write(pm.REG_CONTROL, 1)
+    engine.word(pm.header_word(1, 1))
+    assert engine.reg_read(pm.REG_STATUS) == 3
+    engine.reset(True, 8)
+    assert engine.reg_read(pm.REG_STATUS) == 1
+    assert engine.reg_read(pm.REG_CONTROL) == 0
+
+
+def test_passed_read_of_status():
+    lines = [
+        f"word {pm.header_word(1, 1):016x}",
+        "reg W 00 00000001",
+        "pass",
+        f"word {pm.header_word(2, 2):016x}",
+        f"word {pm.shot_word(0, 0, 15, 15, 9):016x}",
+        "reg R 01 00000000",
+        "reg R 04 00000001",
+    ]
+    assert pm.run_commands(lines) == ([], [])
+
+    # a read that the passed words can change, a passed write and a passed drain are refused
+    refused = [
+        lines[:3] + [f"word {pm.end_word():016x}", "reg R 01 00000000"],
+        lines[:3] + ["reg R 04 00000000"],
+        lines[:3] + ["reg W 1a 00000001"],
+        lines[:3] + ["drain"],
+        ["pass", "reg R 01 00000001"],
+    ]
+    for case in refused:
+        with pytest.raises(pm.ModelError):
+            pm.run_commands(case)
+
+
 # resets
 
 def test_core_reset_drops_tiles_and_registers():

@@ -154,6 +154,7 @@ module pec_engine
   logic        protocol_event;
   logic        tile_done;
   logic        engine_idle;
+  logic        header_waiting;
 
   reg_file u_reg_file (
     .clk             (clk),
@@ -167,6 +168,7 @@ module pec_engine
     .live_set        (live_set),
     .hold            (hold),
     .engine_idle     (engine_idle),
+    .header_waiting  (header_waiting),
     .excluded_event  (excluded_event),
     .discarded_event (discarded_event),
     .protocol_event  (protocol_event),
@@ -237,6 +239,7 @@ module pec_engine
     .excluded_event   (excluded_event),
     .discarded_event  (discarded_event),
     .protocol_event   (protocol_event),
+    .header_waiting   (header_waiting),
     .active           (intake_active)
   );
 

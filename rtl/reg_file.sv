@@ -20,6 +20,7 @@ module reg_file
 
   // status and events
   input  logic        engine_idle,
+  input  logic        header_waiting,
   input  logic        excluded_event,
   input  logic        discarded_event,
   input  logic        protocol_event,
@@ -136,7 +137,7 @@ module reg_file
     read_value = '0;
     case (xfer_addr)
       REG_CONTROL:     read_value[0]    = hold;
-      REG_STATUS:      read_value[0]    = engine_idle;
+      REG_STATUS:      read_value[1:0]  = {header_waiting, engine_idle};
       REG_EXCLUDED:    read_value[15:0] = excluded_count;
       REG_DISCARDED:   read_value[15:0] = discarded_count;
       REG_PROTOCOL:    read_value[15:0] = protocol_count;

@@ -34,6 +34,9 @@ module shot_intake
   output logic         discarded_event,
   output logic         protocol_event,
 
+  // status
+  output logic         header_waiting,
+
   output logic         active
 );
 
@@ -146,6 +149,9 @@ module shot_intake
   assign discard_shot   = head_shot & in_tile & shot_count[12];
   assign take_end       = head_end & in_tile & write_free;
   assign protocol_error = (head_header & in_tile) | ((head_shot | head_end) & ~in_tile);
+
+  // ECO 2: a header at the head that the sequencer does not let open
+  assign header_waiting = head_header & ~in_tile & ~open_allowed;
 
   // A waiting header, a shot with the write slot full and a tile end with a
   // write pending stay at the head.

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# ECO 2 STATUS edge testbench
+# STATUS edge testbench
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-src=${SRC:-$root/build/eco2/src}
-out=${OUT:-$root/build/eco2/unit}
+src=${SRC:-$root}
+out=${OUT:-$root/build/unit_status}
 runs=${RUNS:-"1:0.3 2:4.2 3:7.9"}
 jobs=${JOBS:-4}
 mode=${1:-tests}
@@ -73,14 +73,10 @@ try_fault() {
   rm -rf "$dir"
   mkdir -p "$dir/tb"
 
-  # a file of "-" stands for revision B's RTL, that of the repository
-  if [ "$file" = "-" ]; then
-    base=$root
-  fi
   cp -r "$base/rtl" "$dir/"
   cp -r "$base/tb/models" "$base/tb/bench.f" "$dir/tb/"
 
-  if ! awk -F'\t' -v name="$name" '$1 == name && $3 != "-" { print $3 "\t" $4 "\t" $5 }' "$here/faults.txt" \
+  if ! awk -F'\t' -v name="$name" '$1 == name { print $3 "\t" $4 "\t" $5 }' "$here/faults.txt" \
       | python3 -c '
 import sys
 folder = sys.argv[1]
