@@ -251,6 +251,59 @@ exposure row leave at least four words in every five cycles when each shot's
 four samples lie in one exposure word (the pace of the updater's four store
 reads in flight), and one word in two cycles when they straddle two words.
 
+Speed grades
+------------
+
+The block has two speed grades on the same layout. The 1.0 GHz grade is the
+mission's. At the 1.1 GHz grade ``clk`` runs at 0.909 ns, and every other
+figure stays as it is, the port budgets in absolute time (450 ps at the west
+edge, 400 ps at the east edge and 5.0 ns at the north edge) included. The
+latency table above and the tile times hold in cycles at both grades.
+Synthesis and the layout work to the 1.1 GHz constraints, and sign-off judges
+each layout at both grades.
+
+The folded RTL of revision C, before any change for speed, was placed at
+0.909 ns with scan, clock gates, OCV and uncertainty in (run record "Revision
+C at 1.1 GHz", placement run c0). At the slow corner, 91 endpoints failed,
+with a TNS of -1,514 ps. They fall into these path classes:
+
+==================================================== ========= ======== ========= ====================
+path class                                           failing   worst    TNS (ps)  within 45 ps
+                                                               (ps)               of failing
+==================================================== ========= ======== ========= ====================
+quasi-static coefficient registers to the filters    88        -59.7    -1,496    235
+column filter carry chain                            3         -12.7    -18       85
+row filter                                           0         +4.2     0         17
+macro access, ports, clock gate enables, crossings   0         none     0         0
+other (rasterizer, updater)                          0         +7.1     0         26
+==================================================== ========= ======== ========= ====================
+
+The failing paths start at the sequencer's shadow sets (``params``), cross
+the die to the filters, pass the bank multiplexer and feed the partial
+products of the coefficient multiplies. The three column filter endpoints
+start at the bank select (``token_bank``) of the same multiplexer. The plan
+for each class is as follows.
+
+- Quasi-static coefficients. Each filter holds the coefficients (and the
+  column filter its term weights) of the bank that the next stage will use
+  in a local register, selected one stage ahead from the token's bank. The
+  multiplies then read a register beside them, and the bank multiplexer and
+  the wire from the sequencer leave the cycle. No stage is added, so the
+  latency table does not change. The register is correct because a shadow
+  set is written only when a tile opens into its bank, which happens only
+  after the bank's previous tile has left the output, so no token of that
+  bank is in the filters then. Simulation assertions in both filters compare
+  the local register with the shadow set for every valid token.
+- Column filter carry chain and row filter. The sums of the partial products
+  (``*_pair_*`` to ``*_lo_q`` and ``*_hi_q``) are within 3 ps of the period
+  after placement and close after the tree and repair. They get no RTL
+  change unless the routed layout misses.
+- Macro access, ports, clock gate enables and crossings have no failing or
+  near-failing endpoint at 0.909 ns, so they are not changed. The crossing
+  budgets count in clock periods (section Clocks and test).
+- The rasterizer and updater paths keep 7 ps or more and are left to repair.
+
+
 Resets
 ------
 
