@@ -13,7 +13,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 FAST_CONFIG := signoff/$(TOP)_1100mhz.toml
 FAST_NARROW_CONFIG := signoff/$(TOP)_narrow_1100mhz.toml
 CI_DIR := $(BUILD)/ci
-CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks
+CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks ci-find-net
 # Functional constraints of each speed grade. Synthesis and layout work to the faster one, and
 # sign-off judges the same layouts at both.
 FUNC_SDC := constraints/$(TOP)_func.sdc
@@ -86,6 +86,11 @@ ci-floorplan: layout-check layout-check-bad layout-check-outline-bad
 ci-checks: place
 	@echo "ci: target checks on the placed design and their failing inputs"
 	$(MAKE) -k checks-bad check-vt check-scan check-reset-x check-pins check-spares
+
+# The net finder must prove a net of header_waiting in the placed netlist and reject a wrong function on it.
+ci-find-net: $(PLACED_NETLIST)
+	@echo "ci: net finder on the placed netlist"
+	scripts/find_net_check.sh $(PLACED_NETLIST)
 
 ci-model:
 	@echo "ci: reference model and generated cases"
