@@ -608,18 +608,22 @@ few gates. A larger one draws on the neighbouring groups too: at the
 updater, a fix of ECO 1's size (about eight each of XOR2, AND2 and OR2)
 would take the gates of eight groups, the farthest about 45 um away.
 
-Places. Groups lie on a staggered lattice of 20 um pitch, at the points
-(i, j) x 20 um from the core's corner with i + j even, wherever the 20 x 20
+Places. Groups lie on a staggered lattice of 22 um pitch, at the points
+(i, j) x 22 um from the core's corner with i + j even, wherever the 22 x 22
 um window around a point holds logic (standard cells on at least 5% of its
-free rows). Every cell in open rows is then at most 20 um (Manhattan) from a
+free rows). Every cell in open rows is then at most 22 um (Manhattan) from a
 lattice point. The pitch follows the data flow. Shot records leave the store
 down its two 10 um channels, the rasterizer and the carry store work in the
 south-west band around the row buffer's 12 um channel, the column filter's
 adder trees fill the 24 um channel between the line-buffer stacks, and the
 row filter, the updater and the output lie east of them. A unit's pipeline
-registers thus lie across bands and channels 10 to 25 um wide, and a 20 um
+registers thus lie across bands and channels 10 to 25 um wide, and a 22 um
 pitch puts a group in or beside each of them, so that a fix in one stage
-takes a spare without crossing a macro. Rows that hold no logic (much of the
+takes a spare without crossing a macro. Revision B used a 20 um pitch (76
+groups, 1.70% of the cell area). Revision C widens it to 22 um, which gives
+70 groups (137.8 um2) with the same 22 um reach, because the 1.1 GHz grade's
+synthesis and the filters' coefficient copies leave less room in the
+floorplan check's utilization band. Rows that hold no logic (much of the
 south-east, which the 50% utilization leaves free) get no group.
 
 The other lattice points (i + j odd) take a group where the placed standard
