@@ -122,3 +122,13 @@ layout-check-outline-bad:
 	    grep -E '^(FAIL|PASS) (utilization|die width)' $$dir/check.log; \
 	    grep -q '^FAIL utilization' $$dir/check.log || { echo "layout: utilization passed at $$width um"; exit 1; }; \
 	done
+
+# Failing and near-failing endpoints of the placed base at the 1.1 GHz grade, sorted by path class
+ENDPOINT_SLACK_MAX ?= 45
+.PHONY: timing-classes
+timing-classes: $(call stage_db,3_place)
+	@echo "layout: endpoints of the placed base at or below $(ENDPOINT_SLACK_MAX) ps, 1.1 GHz grade"
+	THREADS=$(LAYOUT_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_SDC=$(FAST_FUNC_SDC) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	ENDPOINT_STAGE=3_place ENDPOINT_SLACK_MAX=$(ENDPOINT_SLACK_MAX) ENDPOINT_OUT=$(LAYOUT_DIR)/3_place/endpoints.tsv \
+	    $(LAYOUT_TOOL) -log $(LAYOUT_DIR)/3_place/endpoints.log scripts/failing_endpoints.tcl > /dev/null
+	python3 scripts/path_classes.py $(LAYOUT_DIR)/3_place/endpoints.tsv | tee $(LAYOUT_DIR)/3_place/path_classes.txt
