@@ -61,6 +61,7 @@ module tb_reg_path;
   coef_set_t   live_set;
   logic        hold;
   logic        engine_idle;
+  logic        header_waiting;
   logic        excluded_event;
   logic        discarded_event;
   logic        protocol_event;
@@ -97,6 +98,7 @@ module tb_reg_path;
     .live_set        (live_set),
     .hold            (hold),
     .engine_idle     (engine_idle),
+    .header_waiting  (header_waiting),
     .excluded_event  (excluded_event),
     .discarded_event (discarded_event),
     .protocol_event  (protocol_event),
@@ -151,6 +153,7 @@ module tb_reg_path;
   int unsigned event_count [4];
   int unsigned access_count [4];
   logic        access_idle;
+  logic        access_waiting;
 
   assign excluded_event  = event_pulse[0];
   assign discarded_event = event_pulse[1];
@@ -164,6 +167,9 @@ module tb_reg_path;
     if ($urandom_range(99) < 5) begin
       engine_idle <= ~engine_idle;
     end
+    if ($urandom_range(99) < 5) begin
+      header_waiting <= ~header_waiting;
+    end
   end
 
   // take counts when the core reads
@@ -174,6 +180,7 @@ module tb_reg_path;
       if (u_reg_file.access) begin
         access_count = event_count;
         access_idle  = engine_idle;
+        access_waiting = header_waiting;
       end
       for (int e = 0; e < 4; e++) begin
         if (event_pulse[e]) event_count[e]++;
@@ -182,7 +189,7 @@ module tb_reg_path;
   end
 
   function automatic logic [31:0] expected_read(input logic [7:0] addr);
-    if (addr == REG_STATUS) return {31'b0, access_idle};
+    if (addr == REG_STATUS) return {30'b0, access_waiting, access_idle};
     if (is_counter(addr)) return access_count[addr - REG_EXCLUDED] & 32'hffff;
     return model[addr];
   endfunction
@@ -499,6 +506,7 @@ module tb_reg_path;
     host_abort  = 1'b0;
     timing_on   = 1'b0;
     engine_idle = 1'b1;
+    header_waiting = 1'b0;
     event_pulse = '0;
     rst_n       = 1'b0;
     reg_rst_n   = 1'b0;
