@@ -216,6 +216,30 @@ module column_filter
     end
   end
 
+  // Local copies of the shadow parameters that the multiplies read. Each is selected
+  // from the token's bank one stage before its use and loaded on the edge that moves
+  // that bank on, so the far params flops and the bank mux sit in the cycle before the
+  // multiply instead of in it. The copy equals params[bank] at the use because a bank
+  // is never rewritten while a valid token of it is in this filter: the sequencer
+  // writes params[b] only when it opens the tile after next into b, which open_allowed
+  // permits only after tile_done released the tile now in b, and the updater raises
+  // tile_done only after ew_written counted the last exposure row of that tile's final
+  // pass, that is after its last token left stage WRITE_DEPTH - 1. The new tile of b
+  // enters the row filter only after close_tile raised tiles_filled, after that write
+  // (close_tile itself writes only shot_count and discarded, which are not copied).
+  // An invalid token's products reach neither the window nor the line buffers, so
+  // only valid tokens need the copy, and the checks below look at valid ones only.
+  tile_params_t     tap_next;
+  logic [H:0][11:0] tap_back_coef;
+  logic [H:0][11:0] tap_mid_coef;
+
+  assign tap_next = params[token_bank[2]];
+
+  always_ff @(posedge logic_clk) begin
+    tap_back_coef <= tap_next.back_coef[H:0];
+    tap_mid_coef  <= tap_next.mid_coef[H:0];
+  end
+
   // multiply by coefficient halves
   tile_params_t tap_set;
   logic [21:0]  back_centre_lo;
@@ -227,18 +251,19 @@ module column_filter
   logic [22:0]  mid_pair_lo [1:H];
   logic [22:0]  mid_pair_hi [1:H];
 
+  // the bank's set at the multiply, for the checks of the local copies only
   assign tap_set = params[token_bank[3]];
 
   always_ff @(posedge logic_clk) begin
-    back_centre_lo <= 22'(back_centre_q) * 22'(tap_set.back_coef[0][5:0]);
-    back_centre_hi <= 22'(back_centre_q) * 22'(tap_set.back_coef[0][11:6]);
-    mid_centre_lo  <= 22'(mid_centre_q) * 22'(tap_set.mid_coef[0][5:0]);
-    mid_centre_hi  <= 22'(mid_centre_q) * 22'(tap_set.mid_coef[0][11:6]);
+    back_centre_lo <= 22'(back_centre_q) * 22'(tap_back_coef[0][5:0]);
+    back_centre_hi <= 22'(back_centre_q) * 22'(tap_back_coef[0][11:6]);
+    mid_centre_lo  <= 22'(mid_centre_q) * 22'(tap_mid_coef[0][5:0]);
+    mid_centre_hi  <= 22'(mid_centre_q) * 22'(tap_mid_coef[0][11:6]);
     for (int i = 1; i <= H; i++) begin
-      back_pair_lo[i] <= 23'(back_pair_q[i]) * 23'(tap_set.back_coef[i][5:0]);
-      back_pair_hi[i] <= 23'(back_pair_q[i]) * 23'(tap_set.back_coef[i][11:6]);
-      mid_pair_lo[i]  <= 23'(mid_pair_q[i]) * 23'(tap_set.mid_coef[i][5:0]);
-      mid_pair_hi[i]  <= 23'(mid_pair_q[i]) * 23'(tap_set.mid_coef[i][11:6]);
+      back_pair_lo[i] <= 23'(back_pair_q[i]) * 23'(tap_back_coef[i][5:0]);
+      back_pair_hi[i] <= 23'(back_pair_q[i]) * 23'(tap_back_coef[i][11:6]);
+      mid_pair_lo[i]  <= 23'(mid_pair_q[i]) * 23'(tap_mid_coef[i][5:0]);
+      mid_pair_hi[i]  <= 23'(mid_pair_q[i]) * 23'(tap_mid_coef[i][11:6]);
     end
   end
 
@@ -287,6 +312,18 @@ module column_filter
     mid_column  <= (|mid_total[31:28]) ? 16'hffff : mid_total[27:12];
   end
 
+  // local copy of the weights, selected at stage 5 like the coefficients above
+  tile_params_t weight_next;
+  logic [15:0]  weight_back;
+  logic [15:0]  weight_mid;
+
+  assign weight_next = params[token_bank[5]];
+
+  always_ff @(posedge logic_clk) begin
+    weight_back <= weight_next.back_weight;
+    weight_mid  <= weight_next.mid_weight;
+  end
+
   // multiply by weight bytes
   tile_params_t weight_set;
   logic [23:0]  back_weighted_lo;
@@ -297,10 +334,10 @@ module column_filter
   assign weight_set = params[token_bank[6]];
 
   always_ff @(posedge logic_clk) begin
-    back_weighted_lo <= 24'(back_column) * 24'(weight_set.back_weight[7:0]);
-    back_weighted_hi <= 24'(back_column) * 24'(weight_set.back_weight[15:8]);
-    mid_weighted_lo  <= 24'(mid_column) * 24'(weight_set.mid_weight[7:0]);
-    mid_weighted_hi  <= 24'(mid_column) * 24'(weight_set.mid_weight[15:8]);
+    back_weighted_lo <= 24'(back_column) * 24'(weight_back[7:0]);
+    back_weighted_hi <= 24'(back_column) * 24'(weight_back[15:8]);
+    mid_weighted_lo  <= 24'(mid_column) * 24'(weight_mid[7:0]);
+    mid_weighted_hi  <= 24'(mid_column) * 24'(weight_mid[15:8]);
   end
 
   // sum the terms, divide by 4096 and saturate
@@ -368,5 +405,18 @@ module column_filter
   assert property (@(posedge logic_clk) disable iff (reset || check_age < 5'(WRITE_DEPTH))
     !$past(in_valid && arrival.write && (arrival.last || in_col[1:0] == 2'd3), WRITE_DEPTH)
     || (ew_wr_valid && ew_wr_addr[4:0] == $past(in_col[6:2], WRITE_DEPTH)));
+
+  // A valid token multiplies by its bank's current set: the local copies equal the
+  // shadow parameters of the bank at stages 3 and 6.
+  always_ff @(posedge logic_clk) begin
+    if (!reset) begin
+      if (token_valid[3]) begin
+        assert (tap_back_coef == tap_set.back_coef[H:0] && tap_mid_coef == tap_set.mid_coef[H:0]);
+      end
+      if (token_valid[6]) begin
+        assert (weight_back == weight_set.back_weight && weight_mid == weight_set.mid_weight);
+      end
+    end
+  end
 
 endmodule

@@ -327,6 +327,30 @@ module row_filter
     tail[2] <= tail[1];
   end
 
+  // Local copy of the coefficient halves that the multiplies read, selected from the
+  // centre token's bank and loaded on the edge that moves it into tail[0], so the far
+  // params flops and the bank mux sit in the cycle before the multiply instead of in
+  // it. The copy equals params[tail[0].bank] at the use because a bank is never
+  // rewritten while a valid token of it is in the filters: the sequencer writes
+  // params[b] only when it opens the tile after next into b, which open_allowed
+  // permits only after tile_done released the tile now in b, and the updater raises
+  // tile_done only after the column filter wrote the last exposure row of that tile's
+  // final pass, that is after all its tokens left both filters. The new tile of b
+  // starts here only after close_tile raised tiles_filled, after that write
+  // (close_tile itself writes only shot_count and discarded, which are not copied).
+  // Products of an invalid token leave only on out_back and out_mid with out_valid
+  // low, which the column filter drops, so the check below looks at valid tokens only.
+  tile_params_t     tap_next;
+  logic [H:0][11:0] tap_back_coef;
+  logic [H:0][11:0] tap_mid_coef;
+
+  assign tap_next = params[centre.bank];
+
+  always_ff @(posedge clk) begin
+    tap_back_coef <= tap_next.back_coef[H:0];
+    tap_mid_coef  <= tap_next.mid_coef[H:0];
+  end
+
   // multiply by coefficient halves
   tile_params_t tap_set;
   logic [21:0]  back_centre_lo;
@@ -338,18 +362,19 @@ module row_filter
   logic [22:0]  mid_pair_lo [1:H];
   logic [22:0]  mid_pair_hi [1:H];
 
+  // the bank's set at the multiply, for the check of the local copy only
   assign tap_set = params[tail[0].bank];
 
   always_ff @(posedge clk) begin
-    back_centre_lo <= 22'(centre_q) * 22'(tap_set.back_coef[0][5:0]);
-    back_centre_hi <= 22'(centre_q) * 22'(tap_set.back_coef[0][11:6]);
-    mid_centre_lo  <= 22'(centre_q) * 22'(tap_set.mid_coef[0][5:0]);
-    mid_centre_hi  <= 22'(centre_q) * 22'(tap_set.mid_coef[0][11:6]);
+    back_centre_lo <= 22'(centre_q) * 22'(tap_back_coef[0][5:0]);
+    back_centre_hi <= 22'(centre_q) * 22'(tap_back_coef[0][11:6]);
+    mid_centre_lo  <= 22'(centre_q) * 22'(tap_mid_coef[0][5:0]);
+    mid_centre_hi  <= 22'(centre_q) * 22'(tap_mid_coef[0][11:6]);
     for (int i = 1; i <= H; i++) begin
-      back_pair_lo[i] <= 23'(pair_q[i]) * 23'(tap_set.back_coef[i][5:0]);
-      back_pair_hi[i] <= 23'(pair_q[i]) * 23'(tap_set.back_coef[i][11:6]);
-      mid_pair_lo[i]  <= 23'(pair_q[i]) * 23'(tap_set.mid_coef[i][5:0]);
-      mid_pair_hi[i]  <= 23'(pair_q[i]) * 23'(tap_set.mid_coef[i][11:6]);
+      back_pair_lo[i] <= 23'(pair_q[i]) * 23'(tap_back_coef[i][5:0]);
+      back_pair_hi[i] <= 23'(pair_q[i]) * 23'(tap_back_coef[i][11:6]);
+      mid_pair_lo[i]  <= 23'(pair_q[i]) * 23'(tap_mid_coef[i][5:0]);
+      mid_pair_hi[i]  <= 23'(pair_q[i]) * 23'(tap_mid_coef[i][11:6]);
     end
   end
 
@@ -434,5 +459,13 @@ module row_filter
   // DEPTH cycles after a reset, because a row begun before the reset never leaves.
   assert property (@(posedge clk) disable iff (reset || check_age < 5'(DEPTH))
     !$past(row_begin, DEPTH) || (out_valid && out_col == '0));
+
+  // A valid token multiplies by its bank's current set: the local copy equals the
+  // shadow parameters of the bank at tail[0].
+  always_ff @(posedge clk) begin
+    if (!reset && tail_valid[0]) begin
+      assert (tap_back_coef == tap_set.back_coef[H:0] && tap_mid_coef == tap_set.mid_coef[H:0]);
+    end
+  end
 
 endmodule

@@ -13,13 +13,16 @@ mkdir -p "$out"
 passed=0
 failed=0
 
-# lint both units alone; only unused-signal and $past-cost notes are accepted
+# Lint both units alone; only unused-signal and $past-cost notes are accepted. The line
+# buffer wrapper gates its macro's clocks, so the clock gate and its cell model join the
+# list; the models themselves are not linted (lint_models.vlt).
 lint() {
   local unit=$1 taps=$2
   local log="$out/lint_${unit}_$taps.log"
   echo "linting $unit at $taps taps"
   if verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TICKCOUNT -GTAPS="$taps" \
-      "$root/rtl/pec_pkg.sv" "$root/rtl/sram_2p_128x64.sv" "$root/tb/models/fakeregfile_128x64.sv" \
+      "$here/lint_models.vlt" "$root/rtl/pec_pkg.sv" "$root/tb/models/icg_cell.sv" \
+      "$root/rtl/clock_gate.sv" "$root/rtl/sram_2p_128x64.sv" "$root/tb/models/fakeregfile_128x64.sv" \
       "$root/rtl/$unit.sv" --top-module "$unit" > "$log" 2>&1; then
     passed=$((passed + 1))
   else
