@@ -5,6 +5,7 @@ module dose_updater
 (
   input  logic               clk,
   input  logic               reset,
+  input  logic               scan_en,
 
   // tiles and their shadow sets
   input  logic [3:0]         tiles_filled,
@@ -795,6 +796,7 @@ module dose_updater
   ) u_divider (
     .clk           (clk),
     .reset         (reset),
+    .scan_en       (scan_en),
     .advance       (advance),
     .in_valid      (total_valid),
     .in_numerator  (total_product),

@@ -191,6 +191,7 @@ module pec_engine
   pec_sequencer u_sequencer (
     .clk              (clk),
     .reset            (core_reset),
+    .scan_en          (scan_en),
     .hold             (hold),
     .live_set         (live_set),
     .open_tile        (open_tile),
@@ -447,6 +448,7 @@ module pec_engine
   dose_updater u_updater (
     .clk          (updater_clk),
     .reset        (core_reset),
+    .scan_en      (scan_en),
     .tiles_filled (tiles_filled),
     .params       (params),
     .ew_written   (ew_written),

@@ -89,6 +89,7 @@ module tb_shot_path;
   pec_sequencer u_sequencer (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (1'b0),
     .hold             (hold),
     .live_set         (live_set),
     .open_tile        (open_tile),

@@ -90,6 +90,7 @@ module tb_dose_updater;
   dose_updater u_updater (
     .clk          (updater_clk),
     .reset        (reset),
+    .scan_en      (1'b0),
     .tiles_filled (tiles_filled),
     .params       (params),
     .ew_written   (ew_written),
@@ -158,6 +159,7 @@ module tb_dose_updater;
   dose_updater u_free_updater (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (1'b0),
     .tiles_filled (tiles_filled),
     .params       (params),
     .ew_written   (ew_written),
