@@ -71,6 +71,9 @@ stable. The engine raises ``reg_ack`` once the access is done, with
 ``reg_rdata`` valid for a read. You drop ``reg_req`` and the engine then drops
 ``reg_ack``. Inputs must stay stable from the rise of ``reg_req`` to the rise
 of ``reg_ack``. ``reg_rdata`` holds its value until the next read completes.
+The front end loads your inputs on the ``reg_clk`` edge that takes
+``reg_req`` and passes these copies to the core, so the core never sees them
+change during an access, at either speed grade.
 An access takes about three ``reg_clk`` cycles and six ``clk`` cycles each
 way.
 

@@ -284,16 +284,22 @@ products of the coefficient multiplies. The three column filter endpoints
 start at the bank select (``token_bank``) of the same multiplexer. The plan
 for each class is as follows.
 
-- Quasi-static coefficients. Each filter holds the coefficients (and the
-  column filter its term weights) of the bank that the next stage will use
-  in a local register, selected one stage ahead from the token's bank. The
-  multiplies then read a register beside them, and the bank multiplexer and
-  the wire from the sequencer leave the cycle. No stage is added, so the
-  latency table does not change. The register is correct because a shadow
-  set is written only when a tile opens into its bank, which happens only
-  after the bank's previous tile has left the output, so no token of that
-  bank is in the filters then. Simulation assertions in both filters compare
-  the local register with the shadow set for every valid token.
+- Quasi-static coefficients. Each filter holds the coefficient halves (and
+  the column filter its term weights) of the bank that the multiply will
+  use in a local register, selected one stage ahead from the token's bank
+  (``tap_back_coef`` and ``tap_mid_coef`` from ``token_bank[2]`` in the
+  column filter and from the centre token as it moves into ``tail[0]`` in
+  the row filter, ``weight_back`` and ``weight_mid`` from
+  ``token_bank[5]``). The multiplies then read a register beside them, and
+  the bank multiplexer and the wire from the sequencer leave the cycle. No
+  stage is added, so the latency table does not change. The copies are 320
+  flops at 11 taps, without reset, on their filter's clock. They are exact
+  because a shadow set is written only when a tile opens into its bank,
+  which ``open_allowed`` allows only after ``tile_done`` has released the
+  bank's previous tile, after its last exposure row was written, so no
+  valid token of that bank is in the filters then. The products of an
+  invalid token reach no output. Assertions in both filters compare each
+  copy with the shadow set of the token's bank for every valid token.
 - Column filter carry chain and row filter. The sums of the partial products
   (``*_pair_*`` to ``*_lo_q`` and ``*_hi_q``) are within 3 ps of the period
   after placement and close after the tree and repair. They get no RTL
@@ -398,6 +404,36 @@ four-phase request and acknowledge, each through a two-flop synchronizer, with
 address, direction and data held stable while the request is high and the read
 data held while the acknowledge is high.
 
+The front end loads the held address, write flag and write data
+(``xfer_addr``, ``xfer_write``, ``xfer_wdata``) only on the ``reg_clk`` edge
+that raises ``xfer_req``. The core takes them (into ``xfer_rdata`` or the
+registers) on the second ``clk`` edge after the edge that first catches the
+request in its synchronizer, so they have two ``clk`` periods from their
+launch, and the request's own delay only adds to that. They change next no
+earlier than the eighth ``reg_clk`` edge after the core has taken them. The
+core loads ``xfer_rdata`` only on the ``clk`` edge that raises ``xfer_ack``,
+and the front end takes it into ``reg_rdata`` on the second ``reg_clk`` edge
+after the edge that first catches the acknowledge. The crossing budgets are
+therefore two periods of the capturing clock less 100 ps, which covers the
+clock skew and uncertainty that a budget without clock latency leaves out:
+
+==================== ================ ================ ===================
+direction            1.0 GHz grade    1.1 GHz grade    rests on
+==================== ================ ================ ===================
+``reg_clk`` to       1,900 ps         1,718 ps         request synchronizer
+``clk``
+``clk`` to           19,900 ps        19,900 ps        acknowledge
+``reg_clk``                                            synchronizer
+==================== ================ ================ ===================
+
+Both modes time the crossings with these budgets, and neither checks hold
+between the clocks. The crossing unit testbench (``tests/unit/crossings``)
+measures at every capture, on either side and at both grades with random
+clock phases, how long the captured values have been stable, and fails below
+the budget. It also fails if a held value changes while the core holds the
+request, or if the read data change after ``xfer_ack`` has risen. Six planted
+faults each make it fail.
+
 The intake, rasterizer, row filter, column filter, updater and output each
 have an ``ICGx1`` clock gate with its test enable on ``scan_en``. Each macro
 clock pin has an access gate of its own, opened by that port's enable (``clk``
@@ -406,6 +442,28 @@ files by the read and the write), because the macro views charge 1.345 pJ at
 every edge of a clock pin whether the port is enabled or not. The access gates
 have their test enable tied low, since no macro is on a scan chain. In test,
 ``scan_mode`` bypasses both reset synchronizers.
+
+Revision C adds eleven ``ICGx1`` gates in front of register banks that load
+rarely, in place of the hold multiplexer in front of each flop. That saves
+standard-cell area for the floorplan check's utilization band and clock power
+while a bank holds. Each has its test enable on ``scan_en``, so shift clocks
+every flop behind it.
+
+============================ =========== =====================================
+gate                         clock       enable
+============================ =========== =====================================
+divider stage 0              updater     ``advance & in_valid``
+divider stage k (1 to 8)     updater     ``advance & stage_valid[k-1]``
+shadow set b (0 and 1)       ``clk``     ``(open_tile && fill_bank == b) | reset``
+============================ =========== =====================================
+
+A divider stage gate clocks that stage's data fields, which have no reset, and
+``stage_valid`` stays on the updater clock. A shadow set gate clocks every
+field of its bank except ``shot_count`` and ``discarded``, which are also
+written at ``close_tile`` and stay on ``clk``. The shadow set gates open during
+the core reset, because those fields reset synchronously to 0. Assertions
+check that each divider stage changes only in a cycle that loads it and that
+the shadow sets are 0 after reset.
 Every flop except synchronizer stages is on a scan chain. Chains 0 to 6 hold
 the ``clk`` flops, balanced and stitched by location, and chain 7 holds the
 ``reg_clk`` flops.
@@ -413,7 +471,7 @@ the ``clk`` flops, balanced and stitched by location, and chain 7 holds the
 =========== ========== ========== ==========================================
 mode        scan_en    scan_mode  clocks
 =========== ========== ========== ==========================================
-func        0          0          clk 1.0 ns, reg_clk 10 ns
+func        0          0          clk 1.0 ns or 0.909 ns, reg_clk 10 ns
 shift       1          1          clk 10 ns, reg_clk 10 ns
 =========== ========== ========== ==========================================
 
