@@ -45,7 +45,7 @@ space := $(empty) $(empty)
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@echo "synthesis: $(TOP), TAPS=$(TAPS), slow corner, $(SYNTH_VTS)"
 	rm -rf $(SYNTH_DIR)/stages
-	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(FLOW_SDC) SYNTH_TAPS=$(TAPS) SYNTH_THREADS=$(THREADS) \
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_TARGET_SDC) SYNTH_TAPS=$(TAPS) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL_FILES)" \
 	    gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
