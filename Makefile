@@ -14,11 +14,12 @@ FAST_CONFIG := signoff/$(TOP)_1100mhz.toml
 FAST_NARROW_CONFIG := signoff/$(TOP)_narrow_1100mhz.toml
 CI_DIR := $(BUILD)/ci
 CI_STEPS := ci-model ci-macros ci-bench ci-place ci-placed ci-equivalence ci-early ci-narrow-early ci-floorplan ci-checks ci-find-net
-# Functional constraints of each speed grade. Synthesis and layout work to the faster one, and
-# sign-off judges the same layouts at both.
+# Functional constraints of each speed grade. The layout works to the faster one, synthesis to a
+# target a little below it, and sign-off judges the same layouts at both.
 FUNC_SDC := constraints/$(TOP)_func.sdc
 FAST_FUNC_SDC := constraints/$(TOP)_func_1100mhz.sdc
 FLOW_SDC := $(FAST_FUNC_SDC)
+SYNTH_TARGET_SDC := constraints/$(TOP)_synthesis.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
 
 # design sources, in the order design.json gives them
