@@ -105,6 +105,9 @@ ci-macros:
 	OUT=$(abspath $(BUILD))/unit_updater tests/unit/updater/run.sh
 	@echo "ci: control and storage unit testbenches"
 	OUT=$(abspath $(BUILD))/unit_control tests/unit/control/run.sh
+	@echo "ci: filter unit testbenches and their faults"
+	OUT=$(abspath $(BUILD))/unit_filters tests/unit/filters/run.sh tests
+	OUT=$(abspath $(BUILD))/unit_filters_faults tests/unit/filters/run.sh faults
 	@echo "ci: STATUS edge testbench and its faults"
 	OUT=$(abspath $(BUILD))/unit_status tests/unit/status/run.sh tests
 	OUT=$(abspath $(BUILD))/unit_status_faults tests/unit/status/run.sh faults
