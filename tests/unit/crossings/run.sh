@@ -81,7 +81,7 @@ try_fault() {
   mkdir -p "$dir"
   if ! python3 - "$root/rtl/$file" "$dir/$file" "$old" "$new" 2> "$dir/apply.log" <<'PY'
 import sys
-source, target, old, new = sys.argv[1:]
+source, target, old, new = (argument.replace("\\n", "\n") for argument in sys.argv[1:])
 text = open(source).read()
 if text.count(old) != 1:
     sys.exit(f"{old!r} found {text.count(old)} times in {source}")

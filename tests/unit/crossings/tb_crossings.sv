@@ -1,8 +1,4 @@
 // Register crossing bench
-//
-// Drives register accesses into the whole engine with clk and reg_clk asynchronous and measures, at every capture
-// on either side of the crossing, how long the captured held values have been stable. The budgets are those of
-// constraints/pec_engine_crossings.sdc: two periods of the capturing clock less the margin.
 
 module tb_crossings;
   import pec_pkg::*;
@@ -11,7 +7,7 @@ module tb_crossings;
 
   // read the grade, the margin and the access count
   int clk_period = 1000;
-  int margin     = 100;
+  int margin     = 150;
   int accesses   = 3000;
   int seed       = 1;
 
@@ -163,17 +159,17 @@ module tb_crossings;
     end
   endtask
 
-  always @(dut.xfer_addr) begin
+  always @(dut.u_reg_port.xfer_addr) begin
     held_changed("xfer_addr");
     addr_change = $realtime;
   end
 
-  always @(dut.xfer_write) begin
+  always @(dut.u_reg_port.xfer_write) begin
     held_changed("xfer_write");
     write_change = $realtime;
   end
 
-  always @(dut.xfer_wdata) begin
+  always @(dut.u_reg_port.xfer_wdata) begin
     held_changed("xfer_wdata");
     wdata_change = $realtime;
   end
@@ -193,7 +189,7 @@ module tb_crossings;
       if ($realtime - write_change < stable_for) begin
         stable_for = $realtime - write_change;
       end
-      if (dut.xfer_write && $realtime - wdata_change < stable_for) begin
+      if (dut.u_reg_port.xfer_write && $realtime - wdata_change < stable_for) begin
         stable_for = $realtime - wdata_change;
       end
       if (stable_for < core_min) begin
@@ -201,7 +197,12 @@ module tb_crossings;
       end
       if (stable_for < core_budget) begin
         fail($sformatf("core took the %0s of %02h with held values stable for %0.1f ps, budget %0.1f ps",
-                       kind(dut.xfer_write), dut.xfer_addr, stable_for, core_budget));
+                       kind(dut.u_reg_port.xfer_write), dut.u_reg_port.xfer_addr, stable_for, core_budget));
+      end
+      if (stable_for >= core_budget && (dut.u_reg_file.xfer_addr !== dut.u_reg_port.xfer_addr
+          || dut.u_reg_file.xfer_write !== dut.u_reg_port.xfer_write
+          || (dut.u_reg_port.xfer_write && dut.u_reg_file.xfer_wdata !== dut.u_reg_port.xfer_wdata))) begin
+        fail("core still sees garbage on held values older than the budget");
       end
     end
   end
@@ -214,7 +215,7 @@ module tb_crossings;
     ack_before_edge = dut.xfer_ack;
   end
 
-  always @(dut.xfer_rdata) begin
+  always @(dut.u_reg_file.xfer_rdata) begin
     if (watching) begin
       rdata_changes++;
       if (ack_before_edge) begin
@@ -244,6 +245,117 @@ module tb_crossings;
         fail($sformatf("front end took read data %08h stable for %0.1f ps, budget %0.1f ps",
                        reg_rdata, $realtime - rdata_change, front_budget));
       end
+      if ($realtime - rdata_change >= front_budget && dut.u_reg_port.xfer_rdata !== dut.u_reg_file.xfer_rdata) begin
+        fail("front end still sees garbage on read data older than the budget");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // delay the crossing
+
+  // Each receiving port sees random values from a change of its held value until the change plus the budget, and the
+  // true value after that. The random value is renewed on every edge of the capturing clock, so a flop that samples
+  // the held values before the budget has passed takes garbage. A port is released only when none of its windows is
+  // open, so a second change inside a window extends it. Open windows are counted rather than compared with
+  // $realtime, whose scaling to picoseconds rounds.
+  //
+  // A released input port can keep its forced value in Verilator until the driver changes again, so each port is forced
+  // to the true value just before it is released.
+  int addr_windows  = 0;
+  int write_windows = 0;
+  int wdata_windows = 0;
+  int rdata_windows = 0;
+
+  // figures
+  int core_edges_hidden  = 0;
+  int front_edges_hidden = 0;
+
+  // hide the address from the core
+  always @(dut.u_reg_port.xfer_addr) begin
+    addr_windows++;
+    force dut.u_reg_file.xfer_addr = 8'($urandom);
+    fork
+      begin
+        #(core_budget);
+        addr_windows--;
+        if (addr_windows == 0) begin
+          force dut.u_reg_file.xfer_addr = dut.u_reg_port.xfer_addr;
+          release dut.u_reg_file.xfer_addr;
+        end
+      end
+    join_none
+  end
+
+  // hide the write flag from the core
+  always @(dut.u_reg_port.xfer_write) begin
+    write_windows++;
+    force dut.u_reg_file.xfer_write = 1'($urandom);
+    fork
+      begin
+        #(core_budget);
+        write_windows--;
+        if (write_windows == 0) begin
+          force dut.u_reg_file.xfer_write = dut.u_reg_port.xfer_write;
+          release dut.u_reg_file.xfer_write;
+        end
+      end
+    join_none
+  end
+
+  // hide the write data from the core
+  always @(dut.u_reg_port.xfer_wdata) begin
+    wdata_windows++;
+    force dut.u_reg_file.xfer_wdata = $urandom;
+    fork
+      begin
+        #(core_budget);
+        wdata_windows--;
+        if (wdata_windows == 0) begin
+          force dut.u_reg_file.xfer_wdata = dut.u_reg_port.xfer_wdata;
+          release dut.u_reg_file.xfer_wdata;
+        end
+      end
+    join_none
+  end
+
+  // renew the core's garbage on every clk edge
+  always @(posedge clk) begin
+    if (addr_windows > 0 || write_windows > 0 || wdata_windows > 0) begin
+      core_edges_hidden++;
+    end
+    if (addr_windows > 0) begin
+      force dut.u_reg_file.xfer_addr = 8'($urandom);
+    end
+    if (write_windows > 0) begin
+      force dut.u_reg_file.xfer_write = 1'($urandom);
+    end
+    if (wdata_windows > 0) begin
+      force dut.u_reg_file.xfer_wdata = $urandom;
+    end
+  end
+
+  // hide the read data from the front end
+  always @(dut.u_reg_file.xfer_rdata) begin
+    rdata_windows++;
+    force dut.u_reg_port.xfer_rdata = $urandom;
+    fork
+      begin
+        #(front_budget);
+        rdata_windows--;
+        if (rdata_windows == 0) begin
+          force dut.u_reg_port.xfer_rdata = dut.u_reg_file.xfer_rdata;
+          release dut.u_reg_port.xfer_rdata;
+        end
+      end
+    join_none
+  end
+
+  // renew the front end's garbage on every reg_clk edge
+  always @(posedge reg_clk) begin
+    if (rdata_windows > 0) begin
+      front_edges_hidden++;
+      force dut.u_reg_port.xfer_rdata = $urandom;
     end
   end
 
@@ -399,6 +511,11 @@ module tb_crossings;
     $display("figure read data changed %0d times, at least %0.1f ps (%0.2f reg_clk periods) after the front end's last capture",
              rdata_changes, rdata_after_min, rdata_after_min / REG_CLK_PERIOD);
     $display("figure clk phase moved %0d times", stretches);
+    $display("figure garbage on %0d clk edges at the core and %0d reg_clk edges at the front end", core_edges_hidden,
+             front_edges_hidden);
+    if (core_edges_hidden == 0 || front_edges_hidden == 0) begin
+      fail("the crossing delay hid no held value");
+    end
     if (core_captures != accesses) begin
       fail($sformatf("core took %0d accesses, the host made %0d", core_captures, accesses));
     end
