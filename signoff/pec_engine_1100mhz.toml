@@ -74,8 +74,12 @@ scheme = "qualified"
 from = ["u_reg_file.xfer_rdata"]
 reason = "held stable while the acknowledge is high; the front end reads it only after its synchronized acknowledge"
 
-# power on the workload run: release 1.1's 113.66 mW less 10% of the 84.7 mW that the
-# instances draw (the 29.0 mW of fixed macro power stays)
+# The workload runs at the grade's period, so that its power counts 10% more cycles a second.
+[power]
+workload = "test=workload +period_ns=0.909"
+
+# power on the workload run: the 1.0 GHz grade's goal, kept at the faster grade (release 1.1's
+# 113.66 mW less 10% of the 84.7 mW that the instances then drew)
 [[goal]]
 figure = "power_mw"
 max = 105.2
