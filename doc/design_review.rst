@@ -685,3 +685,92 @@ stage, and from timing and cone simulations on the ECO 2 layouts.
        and both checks pass with no shape changed from V5 up. The stage runs
        no antenna repair and no fill, and reports no antenna violation.
      - ``eco2-check-layers-bad``, sign-off ``frozen``
+
+Eighth review
+-------------
+
+Revision C adds the 1.1 GHz grade on the same layout, local coefficient copies
+in both filters, clock gates on the divider stages and the shadow sets, and
+crossing budgets in functional mode. The rows below come from reading the
+requirements, the specification, the RTL changes, the constraints of both
+grades and the crossing testbench, and from bench, unit testbench, timing and
+early sign-off runs on the revision C layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 55
+     - The crossing testbench judged stability only at the edges where
+       ``u_reg_file.access`` is high and at loads of ``reg_rdata``, in zero
+       delay. A register that samples the held address on every ``clk``
+       edge, one edge before the budget allows, with the decode taken from
+       it, passed at both grades.
+     - medium
+     - Done. The bench now forces random values onto the receiving side of
+       every held value from each change until the change plus the budget,
+       on every capturing edge in that window, so an early sample reads
+       garbage and the register model fails it. The planted register fails
+       with 258 errors (1.0 GHz) and 275 (1.1 GHz), and a front-end
+       counterpart fails too; the correct RTL passes six runs.
+     - ``tests/unit/crossings`` faults ``core-every-edge`` and
+       ``front-every-edge``, in CI
+   * - 56
+     - The 100 ps margin of the crossing budgets was argued from release
+       1.2's tree skew (50.3 ps). On revision C the whole ``clk`` tree spans
+       84.2 ps and the ``reg_clk`` tree 11.5 ps at SS with the late derate,
+       and the timer applies no uncertainty to a budget without clock
+       latency, so 125.7 ps must be covered.
+     - medium
+     - Done. The margin is 150 ps at both grades (1,850 ps and 1,668 ps to
+       ``clk``, 19,850 ps back), argued from the whole trees. Synthesis of the
+       changed constraints gave the same netlist, and the layouts were made
+       again with them before sign-off.
+     - Sign-off ``exceptions`` and ``slack`` of all four configurations
+   * - 57
+     - The crossing testbench's README said that the accesses sweep the
+       phase on both sides. Back to ``reg_clk`` the shortest stable time
+       stayed at 2.70 periods, because the core always answers 2 to 3
+       ``clk`` periods after a ``reg_clk`` edge, so only the planted faults
+       show that check working.
+     - low
+     - The README says so. The delay window of row 55 covers the read data
+       as well.
+     - ``tests/unit/crossings``
+   * - 58
+     - The hold exception back to ``reg_clk`` said that the read data hold
+       at least five ``reg_clk`` periods. After a core reset that cuts an
+       acknowledge short, the next load of ``xfer_rdata`` can come about
+       38 ns after the capture's window opens, about 1.7 periods later.
+     - low
+     - Done. The reason names that case. Hold is still met by far.
+     - Reading only
+   * - 59
+     - The divider's stage check starts at stage 1, while the specification
+       said that every stage is checked.
+     - low
+     - The specification now says that stage 0 is left to the updater unit
+       testbench, which fails 4 of 5 runs with a stage 0 gate that ignores
+       ``advance``.
+     - ``tests/unit/updater``, in CI
+   * - 60
+     - The power goal of the 1.1 GHz configurations carried the 1.0 GHz
+       reason, and the sign-off power check needs the workload at the
+       grade's period.
+     - low
+     - Done. Both 1.1 GHz configurations run the workload at 0.909 ns and
+       keep the 105.2 mW goal, as the grade asks, with the reason reworded.
+     - Sign-off ``power`` of both 1.1 GHz configurations
+   * - 61
+     - A comment in the column filter (older than revision C) gives the
+       exposure write request one cycle early (H + 14 for H + 15). At 13
+       taps the latency table would have no spare cycle left.
+     - none
+     - Not changed in revision C, so that the frozen RTL stays as laid
+       out. The design runs at 11 and 9 taps only.
+     - Reading only

@@ -271,8 +271,8 @@ with a TNS of -1,514 ps. They fall into these path classes:
 path class                                           failing   worst    TNS (ps)  within 45 ps
                                                                (ps)               of failing
 ==================================================== ========= ======== ========= ====================
-quasi-static coefficient registers to the filters    88        -59.7    -1,496    235
-column filter carry chain                            3         -12.7    -18       85
+quasi-static coefficient registers to the filters    90        -59.7    -1,512    235
+column filter carry chain                            1         -2.2     -2        85
 row filter                                           0         +4.2     0         17
 macro access, ports, clock gate enables, crossings   0         none     0         0
 other (rasterizer, updater)                          0         +7.1     0         26
@@ -280,9 +280,9 @@ other (rasterizer, updater)                          0         +7.1     0       
 
 The failing paths start at the sequencer's shadow sets (``params``), cross
 the die to the filters, pass the bank multiplexer and feed the partial
-products of the coefficient multiplies. The three column filter endpoints
-start at the bank select (``token_bank``) of the same multiplexer. The plan
-for each class is as follows.
+products of the coefficient multiplies. Three of them start at the column
+filter's bank select (``token_bank``) of the same multiplexer and are counted
+with the class. The plan for each class is as follows.
 
 - Quasi-static coefficients. Each filter holds the coefficient halves (and
   the column filter its term weights) of the bank that the multiply will
@@ -414,15 +414,18 @@ earlier than the eighth ``reg_clk`` edge after the core has taken them. The
 core loads ``xfer_rdata`` only on the ``clk`` edge that raises ``xfer_ack``,
 and the front end takes it into ``reg_rdata`` on the second ``reg_clk`` edge
 after the edge that first catches the acknowledge. The crossing budgets are
-therefore two periods of the capturing clock less 100 ps, which covers the
-clock skew and uncertainty that a budget without clock latency leaves out:
+therefore two periods of the capturing clock less 150 ps. The margin covers
+what a budget without clock latency leaves out: the skew of the whole ``clk``
+tree (84.2 ps at SS with the late derate on revision C's layout), that of the
+``reg_clk`` tree (11.5 ps) and the 30 ps uncertainty, which the timer does not
+apply to such a budget, 125.7 ps in all:
 
 ==================== ================ ================ ===================
 direction            1.0 GHz grade    1.1 GHz grade    rests on
 ==================== ================ ================ ===================
-``reg_clk`` to       1,900 ps         1,718 ps         request synchronizer
+``reg_clk`` to       1,850 ps         1,668 ps         request synchronizer
 ``clk``
-``clk`` to           19,900 ps        19,900 ps        acknowledge
+``clk`` to           19,850 ps        19,850 ps        acknowledge
 ``reg_clk``                                            synchronizer
 ==================== ================ ================ ===================
 
@@ -463,7 +466,8 @@ field of its bank except ``shot_count`` and ``discarded``, which are also
 written at ``close_tile`` and stay on ``clk``. The shadow set gates open during
 the core reset, because those fields reset synchronously to 0. Assertions
 check that each divider stage changes only in a cycle that loads it and that
-the shadow sets are 0 after reset.
+the shadow sets are 0 after reset (stage 0 is left to the updater unit
+testbench's output checks, which catch a stage 0 gate without ``advance``).
 Every flop except synchronizer stages is on a scan chain. Chains 0 to 6 hold
 the ``clk`` flops, balanced and stitched by location, and chain 7 holds the
 ``reg_clk`` flops.

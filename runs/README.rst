@@ -245,8 +245,8 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 57,991 cells with 1,368 spares, 50.88% and 52.47%, 78.8 mW
    * - release 1.5, revision B and metal-only ECO 2 on both revisions, from a clean checkout
      - ``aa4bc87``
-     - sign-off (PASS, all four, make exit status @@STATUS); release bars (PASS, both ECO 2 configurations, on the same build)
-     - +20.3, +20.3, @@SETUP4
+     - sign-off (PASS, all four, make exit status 0); release bars (PASS, both ECO 2 configurations, on the same build)
+     - +20.3, +20.3, +20.3, +20.3
      - 0
      - +8.7
      - 0
