@@ -1,8 +1,7 @@
 # Crossing paths of the placed design
-#
-# Times the register crossings (reg_clk to clk and back) on a placed database with placement parasitics.
-# Run from the repository: PLACED_DEF=... [CROSSING_SDC=constraints/pec_engine_func_1100mhz.sdc] \
-#   laypnr -exit scripts/crossing_paths.tcl
+
+# Time the register crossings on a placed DEF (PLACED_DEF) with placement parasitics, under
+# CROSSING_SDC, in the place-and-route tool from the repository's root.
 
 set platform $env(FLOW_HOME)/platforms/asap7
 set macro_names {fakeram7_2048x39 fakeregfile_128x64 fakeregfile_64x64}
