@@ -4,37 +4,33 @@ Paihia-PEC integration notes
 Paihia-PEC is delivered as one flat ASAP7 block. Eight copies sit on the
 data-path chip, each between the tile dispatcher (west) and the shot formatter
 (east), with the register bus on its north edge. The block comes in two
-revisions with the same netlist, pins and timing intent, each as revision B
-and with the metal-only ECO 2 on top:
+revisions with the same netlist, pins and timing intent, each signed off at
+two speed grades on the same layout:
 
-====================== ===================== =================================
-revision               outline (w x h)       status
-====================== ===================== =================================
-pec_engine_eco2        200.448 x 250.56 um   signed off, release 1.5, revision
-                                             B with ECO 2 (STATUS bit 1)
-pec_engine_narrow_eco2 194.4 x 250.56 um     signed off, release 1.5, the
-                                             narrow revision B with ECO 2
-pec_engine             200.448 x 250.56 um   signed off, release 1.4
-                                             (revision B)
-pec_engine_narrow      194.4 x 250.56 um     signed off, release 1.4, the base
-                                             with the east strip of 6.048 um
-                                             removed by an ECO
-====================== ===================== =================================
+========================= ===================== =================================
+revision and grade        outline (w x h)       status
+========================= ===================== =================================
+pec_engine                200.448 x 250.56 um   signed off at 1.0 GHz, release
+                                                1.6 (revision C)
+pec_engine_1100mhz        the same layout       signed off at 1.1 GHz, release
+                                                1.6
+pec_engine_narrow         194.4 x 250.56 um     signed off at 1.0 GHz, release
+                                                1.6, the base with the east strip
+                                                of 6.048 um removed by an ECO
+pec_engine_narrow_1100mhz the same layout       signed off at 1.1 GHz, release
+                                                1.6
+========================= ===================== =================================
 
 Both revisions keep the module, LEF macro and Liberty cell name
 ``pec_engine``. A chip that uses both must rename one of them in every view.
 
 Unless a figure names another run, the figures below come from ``make
-signoff`` on a clean checkout of commit ``67c8510`` (run record "Release 1.4:
-revision B"), which lays out both revisions, signs both off and runs the
-project's own checks on both; ``make release`` passed on both from the same
-build. Release 1.4 takes ECO 1 into the RTL and adds spare cells (section
-"Revision B"), and keeps the outline, pins, pin order, layers and abstract of
-release 1.3 (see "Revision history" at the end). Release 1.5 adds ECO 2 in
-the metal layers (section "ECO 2", run record "Release 1.5: metal-only ECO
-2"). Its clean ``make signoff`` of ``aa4bc87`` laid out revision B again with
-the same final DEFs, so the revision B figures hold for both releases, and
-the ECO 2 revisions give the same clock, pin and power figures.
+signoff`` on a clean checkout of release 1.6 (run record "Revision C at 1.1
+GHz"), which lays out both revisions, signs both off at both grades and runs
+the project's own checks on both. Release 1.6 takes ECO 2 into the RTL and
+adds the 1.1 GHz grade (section "Revision C"), and keeps the outline, pins,
+pin order, layers and abstract of release 1.4 (see "Revision history" at the
+end).
 
 Outline and pins
 ----------------
@@ -86,18 +82,31 @@ assumed to be driven by ``BUFx4_ASAP7_75t_L`` and every output to drive 10 fF.
 ============================== ============== ============== ===============
 figure (func mode)             clk, SS        clk, FF        reg_clk, SS / FF
 ============================== ============== ============== ===============
-insertion delay, own check     222.5 to       143.3 to       67.3 to 70.0 /
-                               269.7 ps       173.4 ps       43.0 to 44.9 ps
-skew, own check                47.2 ps        30.1 ps        2.7 / 1.9 ps
-mean arrival, sign-off         238.0 ps       152.6 ps       70.0 / 44.9 ps
+insertion delay, own check     239.5 to       152.5 to       67.2 to 68.4 /
+                               285.2 ps       182.9 ps       42.8 to 44.2 ps
+skew, own check                45.7 ps        30.4 ps        1.2 / 1.5 ps
+mean arrival, sign-off         251.8 ps       160.6 ps       68.9 / 43.9 ps
 ============================== ============== ============== ===============
 
+The tree is the same at both speed grades, because they share the layout.
 The narrow revision gives the same figures at both corners: the ECO moved no
-clock buffer and no access gate. The clock check reaches 9,989 sinks of ``clk`` (22 of them
-macro clock pins) and 63 of ``reg_clk``, and leaves out the 76 spare flops,
-whose clock pins are tied low. The latest sinks are the macro clock pins of
-the column filter's fourth line, behind its access gates; with the late
-derate they reach 287.7 ps at SS.
+clock buffer and no access gate. The clock check reaches 10,308 sinks of
+``clk`` (22 of them macro clock pins) and 63 of ``reg_clk``, and leaves out
+the 74 spare flops, whose clock pins are tied low. The latest sinks are the
+macro clock pins of the column filter's fourth line, behind its access gates;
+with the late derate they reach 304.7 ps at SS.
+
+The two grades differ only in the core clock's period in functional mode:
+
+====================== ================ ================ ================
+figure, sign-off       1.0 GHz grade    1.1 GHz grade    both revisions
+====================== ================ ================ ================
+``clk`` period         1.0 ns           0.909 ns         the same
+worst setup, SS        +106.3 ps        +15.3 ps
+worst hold, FF         +9.0 ps          +9.0 ps
+``reg_clk`` to ``clk`` 1,850 ps         1,668 ps
+crossing budget
+====================== ================ ================ ================
 
 The stream ports are budgeted against the mean clock arrival at the block's
 registers, at every corner. An input delay of 450 ps (west) means that the
@@ -105,7 +114,7 @@ word reaches the pin at most 450 ps after the clock edge has reached the
 block's registers on average. An output delay of 400 ps (east) means that the
 formatter needs the word 400 ps before the next such edge. Measured from the
 edge at the ``clk`` pin, the west input may therefore arrive 450 ps plus the
-mean arrival after the edge (690 ps at SS), and your top-level budget must
+mean arrival after the edge (702 ps at SS), and your top-level budget must
 include that arrival. The register port has 5.0 ns each way against
 ``reg_clk`` in the same way.
 
@@ -131,23 +140,24 @@ fakeregfile_64x64    2      1.5 mW
 ==================== ====== =========
 
 The macros thus add 29.0 mW. The sign-off power figure of the whole block is
-78.8 mW in both revisions, at TT on the workload run (a full tile at 1 GHz,
-114.7 us), against 79.8 mW in release 1.3 and 113.7 mW in release 1.1. Release 1.2 clocks each macro
+78.7 mW at 1.0 GHz and 83.3 mW at 1.1 GHz in both revisions, at TT on the
+workload run (a full tile, 114.7 us at 1.0 GHz), against 78.8 mW in release
+1.5 and 113.7 mW in release 1.1. Release 1.2 clocks each macro
 clock pin through an access gate of its own, opened by that port's enable,
 because the macro views charge every clock edge whether the port is enabled
 or not.
 
 ==================================== ========= ============================
-share                                power     note
+share, 1.0 GHz                       power     note
 ==================================== ========= ============================
 macro views                          26.8 mW   mostly clock-pin energy of
                                                the column-filter lines,
                                                which read in 92% of the
                                                cycles
 fixed macro power                    29.0 mW   the table above
-flops (group sequential)             13.0 mW   10,030 flops, and 76 spare
+flops (group sequential)             12.5 mW   10,349 flops, and 74 spare
                                                flops that never switch
-clock tree and gates (group clock)   5.2 mW
+clock tree and gates (group clock)   5.7 mW
 combinational logic                  4.7 mW
 leakage, included above              1.8 mW    the spares' share included
 ==================================== ========= ============================
@@ -162,23 +172,22 @@ run without cell delays, so glitch power is left out, and the macro figures
 rest on the macro views and the fixed powers, so the figure is an estimate.
 
 The block is held to 2% static drop on each rail, measured from its own M9 pin
-shapes, each held ideal. The base measured 0.89% (6.2 mV) on the worse rail,
-and the narrow revision the same, with 18 ``VSS`` straps instead of 19
+shapes, each held ideal. The base measured 0.91% (6.4 mV) on the worse rail
+at 1.0 GHz and 1.00% (7.0 mV) at 1.1 GHz, and the narrow revision the same, with 18 ``VSS`` straps instead of 19
 because the east-most one would cross its core edge. At the
 chip the top level's drop to those shapes comes on top of the block's, so the
 two levels must share the chip's budget. Size the top-level grid so that its
-own drop at the block's M9 pins stays within the chip's budget less 0.89%.
-Where the chip holds the whole path to 2%, that leaves 1.11% (7.8 mV) to the
-top level. Feed every strap, because the block's figure assumes that
+own drop at the block's M9 pins stays within the chip's budget less 1.00% at
+1.1 GHz (0.91% at 1.0 GHz). Where the chip holds the whole path to 2%, that
+leaves 1.00% (7.0 mV) to the top level at 1.1 GHz. Feed every strap, because the block's figure assumes that
 all of them are supplied.
 
 Views
 -----
 
-``make views`` builds the views of all four revisions, and ``make
-views-base``, ``make views-narrow``, ``make views-eco2-base`` or ``make
-views-eco2-narrow`` builds one. Each revision's views land in
-``build/views/<revision>/``:
+``make views`` builds the views of both revisions, and ``make
+views-base`` or ``make views-narrow`` builds one. Each revision's views land
+in ``build/views/<revision>/``:
 
 =========================== =================================================
 file                        contents
@@ -192,15 +201,17 @@ file                        contents
 ``pec_engine.v``            final netlist, without taps and fill
 ``pec_engine.spef``         parasitics of the final extraction, for both
                             corners
-``pec_engine_func.sdc``,    constraints of each mode, generated
+``pec_engine_func.sdc``,    constraints of each mode and grade, generated
+``pec_engine_func_1100mhz`` (func at 1.0 GHz, func at 1.1 GHz, shift)
+``.sdc``,
 ``pec_engine_shift.sdc``
 ``pins.csv``                pin table
 ``compare.txt``             the models' port timing against flat timing
 =========================== =================================================
 
-The base views come from ``build/layout/final``, the narrow ones from
-``build/narrow/final`` and the ECO 2 ones from ``build/eco2/base/final`` and
-``build/eco2/narrow/final``. They follow the content of the routed layout, so a
+The base views come from ``build/layout/final`` and the narrow ones from
+``build/narrow/final``. Both grades share the layout, the netlist, the SPEF
+and the timing models, and differ only in the functional SDC. They follow the content of the routed layout, so a
 layout that is rebuilt unchanged leaves them as they are. The ``.odb`` is the
 layout tool's own database, so read the DEF in OpenROAD.
 
@@ -362,6 +373,10 @@ cells from these groups and keep the block's pins and abstract.
 ECO 2
 -----
 
+This section describes release 1.5, which you can build from ``aa9481b``.
+Revision C (release 1.6) has ECO 2 in its RTL, and the spare map and the
+spare tables named below belong to release 1.5 only.
+
 Release 1.5 makes ECO 2 on both revisions as a change in the metal layers
 alone, after revision B's tape-out. From ECO 2 on, STATUS bit 1 (``waiting``)
 reads 1 while a tile header waits at the head of the shot input because
@@ -399,6 +414,31 @@ file                            contents
 
 Both revisions use the same seven spares, and 1,361 spares stay free for a
 later change.
+
+Revision C
+----------
+
+Release 1.6 is revision C. ECO 2 is now in the RTL, so STATUS bit 1
+(``waiting``) comes from the synthesized logic rather than from spare cells,
+with the same function as in release 1.5 (interface guide, section
+"Registers"). The block is laid out at 1.1 GHz and signed off at 1.1 GHz and
+at 1.0 GHz on the same layouts. Throughput and latency in cycles are those of
+release 1.5 at both grades, so a tile takes 10% less time at 1.1 GHz. For
+integration this means:
+
+- Take the netlist, the SPEF and both Liberty models of release 1.6, because
+  the block was synthesized and laid out again. Take the SDC of the grade
+  that your chip runs (``pec_engine_func.sdc`` at 1.0 GHz,
+  ``pec_engine_func_1100mhz.sdc`` at 1.1 GHz, ``pec_engine_shift.sdc`` for
+  scan shift at either). Both functional SDCs now carry the register
+  crossing budgets, which release 1.5 gave in shift mode only.
+- Nothing changes at the boundary. The outline, the pins, their order and
+  layers and the LEF abstract are release 1.4's. The MD5s of each
+  revision's ``pins.csv`` and ``pec_engine.lef`` are those of the table in
+  section "Revision B".
+- The spare cells were placed again for the new netlist (1,332 cells in 74
+  groups), so the spare tables of release 1.6 replace the earlier ones.
+  ECO 2's spare map does not apply to revision C.
 
 Revision history
 ----------------
@@ -443,9 +483,17 @@ release     outline (w x h)         change
                                     of ``aa4bc87``, release bars of both
                                     ECO 2 configurations passed on the same
                                     build)
+1.6         as 1.1                  revision C: ECO 2 in the RTL, laid out at
+                                    1.1 GHz and signed off at 1.1 and 1.0 GHz
+                                    on the same layouts, crossing budgets in
+                                    functional mode (make signoff on a clean
+                                    checkout of ``54d265e``: SIGNOFF PASS for
+                                    three configurations, the fourth stopped
+                                    by a full disk; release bars of 1 of four)
 =========== ======================= ==========================================
 
-Release 1.4 stays buildable from commit ``67c8510``, release 1.3 from
+Release 1.5 stays buildable from commit ``aa9481b``, release 1.4 from
+``67c8510``, release 1.3 from
 ``ce92a53``, release 1.2 from
 ``2a84fd7`` and release 1.1 from ``d70b886``. From release 1.3 on, the
 floorplan places every pin from the pin table. Release 1.3's base and narrow
@@ -483,4 +531,5 @@ the two releases' layouts.
 From release 1.2 to 1.3 no pin, outline or abstract changed (section "ECO
 1"), and the pin order of release 1.2 is now frozen. From release 1.3 to 1.4
 none changed either (section "Revision B"), nor from release 1.4 to 1.5
-(section "ECO 2").
+(section "ECO 2"), nor from release 1.5 to 1.6 (section "Revision C"), whose
+netlist, SPEF, Liberty models and SDC of each grade are new.

@@ -309,6 +309,17 @@ with the class. The plan for each class is as follows.
   budgets count in clock periods (section Clocks and test).
 - The rasterizer and updater paths keep 7 ps or more and are left to repair.
 
+After the coefficient copies and the register bank clock gates (section
+"Clocks and test"), with synthesis working to 0.95 ns, the released base
+fails 0.909 ns after placement on 40 endpoints by at most 24.7 ps (TNS -313
+ps): 29 in the column filter's multiply and sum paths, 9 in the row filter's
+and 2 in the updater. None is left in the coefficient class. Synthesis at
+0.909 ns would leave the placed base 0.17 points above the utilization band,
+so it works to 0.95 ns and the layout closes 0.909 ns with placement, the tree
+and repair. After routing, the worst setup path at both grades is the row
+buffer's macro read into the rasterizer (``rdata_out`` to
+``last_sum``), with +106.3 ps at 1.0 GHz and +15.3 ps at 1.1 GHz at sign-off.
+
 
 Resets
 ------
@@ -682,10 +693,12 @@ row filter, the updater and the output lie east of them. A unit's pipeline
 registers thus lie across bands and channels 10 to 25 um wide, and a 22 um
 pitch puts a group in or beside each of them, so that a fix in one stage
 takes a spare without crossing a macro. Revision B used a 20 um pitch (76
-groups, 1.70% of the cell area). Revision C widens it to 22 um, which gives
-70 groups (137.8 um2) with the same 22 um reach, because the 1.1 GHz grade's
-synthesis and the filters' coefficient copies leave less room in the
-floorplan check's utilization band. Rows that hold no logic (much of the
+groups, 1.70% of the cell area). Revision C widens it to 22 um with the same
+22 um reach, to leave room in the floorplan check's utilization band for the
+1.1 GHz grade. On revision C's netlist that gives 74 groups (30 on the
+lattice, 17 for dense logic and 27 that close gaps; 1,332 cells, 145.7 um2,
+1.66%), two groups fewer than the 20 um lattice, because the reach rule adds
+groups where the lattice leaves gaps (run record "Revision C at 1.1 GHz"). Rows that hold no logic (much of the
 south-east, which the 50% utilization leaves free) get no group.
 
 The other lattice points (i + j odd) take a group where the placed standard

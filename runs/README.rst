@@ -252,6 +252,51 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 0
      - 0
      - 57,991 cells with 7 spares used, 16 nets routed again on M2 to M5, masks V5 to M9 unchanged, 78.8 mW
+   * - revision C, folded RTL at 0.909 ns (c0)
+     - ``728f1ba``
+     - placement; sign-off timing of its routed layout
+     - -59.7 placed; +16.9 sign-off
+     - -1,514 placed
+     - +9.3
+     - 0
+     - n/a
+     - 56,092 placed cells, 50.52%
+   * - coefficient copies (c1)
+     - ``9648220``
+     - placement; flow after routing
+     - -12.2 placed; +13.8 flow
+     - -17 placed
+     - +8.9
+     - 0
+     - n/a
+     - 56,464 placed cells, 50.78%
+   * - register bank gates, synthesis at 0.909 ns (h4)
+     - ``c1ace09``
+     - placement
+     - -63.8
+     - -3,083
+     - n/a
+     - n/a
+     - n/a
+     - 50.63%
+   * - synthesis at 0.95 ns (x2)
+     - ``bdb38ca``
+     - placement; flow after routing
+     - -52.4 placed; +12.3 flow
+     - -428 placed
+     - +9.7
+     - 0
+     - n/a
+     - 55,317 placed cells, 50.46%
+   * - release 1.6, revision C, both revisions at 1.0 and 1.1 GHz, from a clean checkout
+     - ``54d265e``
+     - sign-off (PASS for three configurations; the fourth stopped by a full disk); release bars (PASS for 1 of four)
+     - +106.3, +106.3, +15.3, +15.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 58,825 cells with 1,332 spares, 50.45% placed, 51.16% and 52.76% routed, 78.7 mW at 1.0 GHz and 83.3 mW at 1.1 GHz
 
 Records: ``synth_first.rst`` (threshold-voltage mix and worst paths),
 ``signoff_first.rst`` (the first full sign-off, failures by class),
@@ -269,5 +314,6 @@ gates), ``eco1_bench.rst`` (the testbench of ECO 1), ``eco1.rst``
 (release 1.4, revision B with ECO 1 in the RTL and spare cells),
 ``setup_path_1_4.rst`` (the worst setup path of release 1.4 against release
 1.3), ``eco2_bench.rst`` and ``eco2_status_edges.rst`` (the testbenches of
-ECO 2) and ``eco2.rst`` (release 1.5, the metal-only ECO 2 on both
-revisions).
+ECO 2), ``eco2.rst`` (release 1.5, the metal-only ECO 2 on both
+revisions), ``find_net.rst`` (the net finder on release 1.5's and revision
+C's netlists) and ``rev_c.rst`` (release 1.6, revision C at 1.1 GHz).

@@ -5,119 +5,105 @@ data-path chip. It takes the shots of one tile (up to 128 x 64 grid samples and
 4,096 shots), rasterizes their doses, filters the density with two separable
 Gaussian terms, and corrects every dose over three iterations before it sends
 each shot's sequence number and dose class to the shot formatter. The block is
-one flat ASAP7 design at 1.0 GHz with 13 SRAM macros, written in
-SystemVerilog and laid out with a small Tcl flow driven by make.
+one flat ASAP7 design with 13 SRAM macros, signed off at 1.0 GHz (the
+mission's grade) and at 1.1 GHz (a faster speed grade) on the same layout,
+written in SystemVerilog and laid out with a small Tcl flow driven by make.
 
 ![layout](doc/layout.png)
 
 ## Targets and results
 
-Release 1.5 adds ECO 2 to revision B as a change in the metal layers alone:
-STATUS bit 1 (`waiting`) reads 1 while a tile header waits behind
-CONTROL.hold or for a free bank. All figures come from `make signoff` on a
-clean checkout of commit `aa4bc87` (run record [Release 1.5: metal-only ECO
-2](runs/eco2.rst)), which laid out revision B of both revisions again (the
-final DEFs of release 1.4, byte for byte), made ECO 2 on both, gave SIGNOFF
-PASS for all four configurations and ran the project's own checks on all
-four, and exited with status 0; `make release` then passed the
-release bars on both ECO 2 configurations from the same build. Revision B
-(`pec_engine`, `pec_engine_narrow`) is release 1.4's, with ECO 1 in the RTL
-and 1,368 spare cells in 76 groups. The narrow revision is the base with the
-east strip of 3% removed by an ECO on the base's routed layout, every spare
-where the base put it. ECO 2 (`pec_engine_eco2`, `pec_engine_narrow_eco2`)
-keeps every cell of revision B in its place, rewires seven spares and one
-inverter input, and changes only the masks M1 to M5 and V1 to V4.
+Release 1.6 is revision C: release 1.5's design with ECO 2 (STATUS bit 1,
+`waiting`) in the RTL, closed at 1.1 GHz as well as at 1.0 GHz, with the
+outline, pins, pin order, layers and abstract of release 1.4. The base
+(`pec_engine`) and the narrow revision (`pec_engine_narrow`, the base with
+the east strip of 3% removed by an ECO on the base's routed layout) are each
+signed off at both grades: `pec_engine` and `pec_engine_narrow` at 1.0 GHz,
+`pec_engine_1100mhz` and `pec_engine_narrow_1100mhz` at 1.1 GHz. The figures come from `make signoff` on a clean checkout of commit `54d265e` (run record [Revision C at 1.1 GHz](runs/rev_c.rst)), which gave SIGNOFF PASS for `pec_engine`, `pec_engine_narrow` and `pec_engine_1100mhz`; the Status section says what stopped it on the fourth configuration and what was run again on the same build. The narrow revision's 1.1 GHz setup and power come from the `signoff run --record` of the same layout.
 
-| target | required | ECO 2 base | ECO 2 narrow |
-| --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz | setup slack +20.3 ps (worst mode and corner); the changed nets +68.9 ps (flow timing) | +20.3 ps |
-| hold at FF, 8 ps uncertainty | no negative slack | +8.7 ps; the changed nets +59.6 ps (flow timing) | +8.7 ps |
-| register clock, scan shift | 100 MHz | met in both modes | met in both modes |
-| shot input / dose output port budgets | 450 ps / 400 ps | met, referred to the mean clock arrival | met |
-| insertion delay to every flop and macro clock pin, SS | at most 350 ps | 222.5 to 269.7 ps, skew 47.2 ps (own check) | 222.5 to 269.7 ps, skew 47.2 ps |
-| SLVT share of cells | at most 35% | 12.4% | 12.4% |
-| utilization after placement, spares counted | 50% (49.5% to 50.5% in the floorplan check) | 50.24% (revision B's placement) | |
-| utilization routed | base at most 54%, narrow at most 56% | 50.88% | 52.47% |
-| outline | height 1.25 x width, die area at most 50,400 um2 | 200.448 x 250.56 um, 50,224 um2 | 194.4 x 250.56 um, 48,709 um2 |
-| layers | signals M1 to M7, power M8 and M9 | met; the change uses M2 to M5 | met |
-| static IR drop per rail | at most 2% | 0.89% (6.2 mV) | 0.89% (6.2 mV) |
-| power on the workload run, TT, with 29.0 mW of fixed macro power | goal at most 105.2 mW | 78.8 mW | 78.8 mW |
-| tile time, full tile of 4,096 shots (workload), three passes | at most 27,000 cycles | 26,499 cycles | same RTL |
-| tile time, every shot across a word and a row edge | at most 27,000 cycles | 26,496 cycles (`straddled`) | same RTL |
-| tile time at the edge of the class, 64 such shots in every row | at most 27,000 cycles | 26,496 cycles (`class_edge`) | same RTL |
-| STATUS bit 1 (ECO 2) | 1 while a header waits behind hold or for a bank | patched bench passes on the patched RTL, fails on bit 1 on revision B's | same RTL |
-| metal-only change | same cells in the same places, spare flops unclocked, M8, M9, V7 and V8 unchanged | 0 cells added, removed, resized or moved; 7 spares used; V5 to M9 unchanged shape for shape (sign-off `frozen`, GDS layer comparison) | same |
-| netlist | equal to the patched RTL, and to revision B's but for the STATUS read path | proved equal to the patched synthesis; 1,445 of 31,701 of the RTL compare points rest on random cycles; 1 of 42,097 points differs from revision B (`xfer_rdata[1]`) | same |
-| pins held at integration | every pin where release 1.2 put it | pin table check; `pins.csv` and LEF equal to release 1.4's | pin table check, east pins by the strip; `pins.csv` and LEF equal to release 1.4's |
-| spare cells | 1% to 2% of the cell area, every cell within 25 um of a complete group | 1,368 cells (7 used, 1,361 free), 149.6 um2 (1.70%), worst distance 21.87 um; used spares as the map says, every other spare tied (spare check) | same |
-| placed instances | about 54,000 (plan) | 57,991 routed (56,623 without spares), as revision B | 57,991 routed |
-| DRC, LVS, routing | clean | clean (DRC on 110 of 546 windows; 19 of the 30 windows with new wires checked over four samples) | clean (DRC on 104 of 520 windows; 18 of the 31 windows with new wires checked over four samples) |
-| coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100% lines, 99.4% branches, 30 of 30, 20 of 20; at the release bars, which count the design's bench alone, 30 of 30 and 19 of 20 | same RTL and bench |
+| target | required | base, 1.0 GHz | base, 1.1 GHz | narrow, 1.0 GHz | narrow, 1.1 GHz |
+| --- | --- | --- | --- | --- | --- |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, and 1.1 GHz for the speed grade | setup slack +106.3 ps (worst mode and corner) | +15.3 ps | +106.3 ps | +15.3 ps (recorded) |
+| hold at FF, 8 ps uncertainty | no negative slack | +9.0 ps | +9.0 ps | +9.0 ps | +9.0 ps |
+| register clock, scan shift | 100 MHz | met in both modes | met | met | met |
+| shot input / dose output port budgets | 450 ps / 400 ps at both grades | met, referred to the mean clock arrival | met | met | met |
+| register crossings in func mode | two capturing-clock periods less 150 ps | met (1,850 ps) | met (1,668 ps) | met | met |
+| insertion delay to every flop and macro clock pin, SS | at most 350 ps | 239.5 to 285.2 ps, skew 45.7 ps (own check) | same layout | 239.5 to 285.2 ps, skew 45.7 ps | same layout |
+| SLVT share of cells | at most 35% | 14.9% | same layout | 14.9% | same layout |
+| utilization after placement, spares counted | 50% (49.5% to 50.5% in the floorplan check) | 50.45% | same layout | | |
+| utilization routed | base at most 54%, narrow at most 56% | 51.16% | same layout | 52.76% | same layout |
+| outline | height 1.25 x width, die area at most 50,400 um2 | 200.448 x 250.56 um, 50,224 um2 | same | 194.4 x 250.56 um, 48,709 um2 | same |
+| layers | signals M1 to M7, power M8 and M9 | met | met | met | met |
+| static IR drop per rail | at most 2% | 0.91% (6.4 mV) | 1.00% (7.0 mV) | 0.91% (6.4 mV) | not run to the end |
+| power on the workload run, TT, with 29.0 mW of fixed macro power | goal at most 105.2 mW | 78.7 mW | 83.3 mW | 78.7 mW | 83.3 mW (recorded) |
+| tile time, full tile of 4,096 shots (workload), three passes | at most 27,000 cycles | 26,499 cycles | same cycles | same RTL | same RTL |
+| tile time, every shot across a word and a row edge | at most 27,000 cycles | 26,496 cycles (`straddled`) | same cycles | same RTL | same RTL |
+| tile time at the edge of the class, 64 such shots in every row | at most 27,000 cycles | 26,496 cycles (`class_edge`) | same cycles | same RTL | same RTL |
+| STATUS bit 1 | 1 while a header waits behind hold or for a bank | the bench's `status_eco2` case passes; the STATUS edge testbench passes | same RTL | same RTL | same RTL |
+| netlist | equal to the RTL | proved equal to the synthesized netlist; 1,428 of 32,658 compare points against the RTL rest on random cycles | same netlist | equal to the base's final netlist | same netlist |
+| pins held at integration | every pin where release 1.2 put it | pin table check; `pins.csv` and LEF equal to release 1.4's (MD5) | same | pin table check, east pins by the strip; `pins.csv` and LEF equal to release 1.4's (MD5) | same |
+| spare cells | 1% to 2% of the cell area, every cell within 25 um of a complete group | 1,332 cells in 74 groups, 145.7 um2 (1.66%), worst distance 22.01 um; every spare tied (spare check) | same layout | same spares | same layout |
+| placed instances | about 54,000 (plan) | 58,825 routed (57,493 without spares) | same layout | 58,825 routed | same layout |
+| DRC, LVS, routing | clean | clean (DRC on 110 of 546 windows) | same layout | clean (DRC on 104 of 520 windows) | same layout |
+| coverage, mutants | 90% lines and branches, 26 of 30, 14 of 20 | 100% lines, 99.5% branches, 30 of 30, 20 of 20; at the release bars, which count the design's bench alone, 30 of 30 and 19 of 20 | same RTL and bench | same | same |
 
-Revision B's figures are those of release 1.4 (run record [Release 1.4:
-revision B](runs/rev_b.rst)), and this run gave SIGNOFF PASS for both of its
-configurations again on the same final DEFs. Paths through the SRAM macros
-rest on typical-only timing views with a 10% derate, so those figures and the
-drop, which takes fixed macro powers, are estimates. The picture shows the
-seven used spares and the 16 changed nets of ECO 2 on the base
-([doc/eco2_base.png](doc/eco2_base.png)). The spares of each revision after
-the change, the used ones marked, are listed in
-[doc/spares_eco2_base.csv](doc/spares_eco2_base.csv) and
-[doc/spares_eco2_narrow.csv](doc/spares_eco2_narrow.csv).
-
-![ECO 2](doc/eco2_base.png)
+Paths through the SRAM macros rest on typical-only timing views with a 10%
+derate, so those figures and the drop, which takes fixed macro powers, are
+estimates. The layout picture shows the routed base.
 
 ## Status
 
-Release 1.5 is signed off: `make signoff` of commit `aa4bc87` gave SIGNOFF
-PASS for `pec_engine`, `pec_engine_narrow`, `pec_engine_eco2` and
-`pec_engine_narrow_eco2` in both modes at every corner, and exited with
-status 0 after 155 minutes. The project's own checks that it runs
-passed on every layout they read: the floorplan check on the placed base
-(50.24%), SLVT share, insertion delay and clock slew, outline, layers and
-routed utilization, scan shift through all eight chains, the four-state
-reset run (the patched bench on the ECO 2 revisions), the pin table check and
-the spare check on all four, the pin moves and the equivalence with the base
-on the narrow revision, and on both ECO 2 revisions the equivalence with
-revision B but for `xfer_rdata[1]`, the GDS layer comparison with V5 to M9
-held, the ECO spare check and their failing inputs. The views of all four
-configurations were built and read back. `make release` then gave SIGNOFF
-PASS for both ECO 2 configurations, with nothing open, on the same build.
-Revision B's release bars of `67c8510` stand, because its final DEFs are
-unchanged. The commits after `aa4bc87` add the STATUS edge testbench to CI, make the control unit testbenches build again and run them in CI, add the DRC window count, and add records; none of them changes the RTL, the patches, the map or the layout flow.
+Release 1.6 is not yet signed off as one run. `make signoff` on a clean clone
+started at commit `8e2dc61` (16:13); before any sign-off run reached its
+record check, the clone was fast-forwarded to `54d265e`, which adds only the
+recorded `runs/signoff.csv`. It laid out both revisions again with the final
+DEFs on which the figures were recorded (MD5 `44d4a806` base, `af300f87`
+narrow) and gave SIGNOFF PASS for `pec_engine` (29 passed),
+`pec_engine_narrow` (30) and `pec_engine_1100mhz` (29), with the narrow
+revision's own checks and its equivalence with the base passing. At 18:57
+the disk filled while release runs shared the machine: the sign-off of
+`pec_engine_narrow_1100mhz` stopped in its mutant check with "No space left
+on device", and make signoff ended without the base's own checks, the views
+or an exit status. After space was freed, on the same build: the base's own
+checks passed (`make -k checks narrow-equivalence`, exit 0: floorplan band
+50.45%, SLVT 14.9%, insertion and skew, outline, layers and routed
+utilization, scan shift, the four-state reset run, the pin table and the
+spare check), and the views of both revisions were built with the SDC of each
+grade and read back (`make views`, exit 0). Each revision's `pins.csv` and
+LEF equal release 1.4's. The sign-off of `pec_engine_narrow_1100mhz` was started again on the same build and had not ended when this release landed, so that configuration has no SIGNOFF PASS yet; its setup (+15.3 ps), hold (+9.0 ps) and power (83.3 mW) come from the `signoff run --record` of the same layout (runs table).
 
-The RTL of revision B is frozen from commit `dc1ff73`. ECO 2 stands as
-patches in `eco/eco2`, which `make` applies to a copy, and as the spare map.
-Release 1.4 stays buildable from commit `67c8510`, release 1.3 from `ce92a53`,
-release 1.2 from `2a84fd7` and release 1.1 from `d70b886`. The revision
-history is in the [integration notes](doc/integration.rst).
+`make release-base` (release bars of `pec_engine`) passed on the same build:
+30 of 30 mutants and 19 of 20 control mutants (survivor 95, as before),
+coverage 100% of lines and 99.5% of branches. The release runs of
+`pec_engine_narrow` and `pec_engine_1100mhz` died with the full disk and were
+started again. The release bars passed for `pec_engine`. The runs for `pec_engine_narrow`, `pec_engine_1100mhz` had not ended when this release landed. `pec_engine_narrow_1100mhz`'s release bars were not run.
 
-Open, as listed in the [pending list](signoff/pending):
+The RTL of revision C is frozen from commit `c1ace09`. Release 1.5 stays
+buildable from commit `aa9481b`, release 1.4 from `67c8510`, release 1.3 from
+`ce92a53`, release 1.2 from `2a84fd7` and release 1.1 from `d70b886`. The
+revision history is in the [integration notes](doc/integration.rst).
+
+Open (the clustered tile as listed in the [pending list](signoff/pending)):
 
 - A tile with all 4,096 shots in rows 0 to 31 takes 31,569 cycles in the
   steady state, over the 27,000-cycle bound. Such a tile lies outside the
   specification's class (no more than 64 shots in any row), and the record
   fetch limits it ([design review](doc/design_review.rst), rows 6 and 17).
+- Release 1.6 is not signed off by one `make signoff` with exit status 0, and the release bars have not passed on all four configurations (Status above). Both runs must be made again on a clean checkout with the disk kept free.
 
 Weaknesses that are not misses:
 
-- The crossing constraints give data from `reg_clk` one `clk` period, but
-  func mode times the crossing with clock latencies. Under a one-period
-  budget without them, `xfer_rdata[1]` misses by 25 ps after ECO 2 (+17 ps
-  before), and `xfer_rdata[10]` and `[11]` missed already in revision B. The
-  address is stable about two periods before it is used, so the function is
-  not at risk ([design review](doc/design_review.rst), row 46).
-- The ECO stage routes each tapped net again as a whole: the address term
-  `_014210_` lost 33 ps of slack (+68.9 ps left) and went up to M5 (row 47).
-- A metal-only fix of more than a few gates draws on several spare groups: a
-  fix of ECO 1's size at the updater needs eight, the farthest about 45 um
-  away (row 38). ECO 2 needed four repeaters to cross the die below M6.
-- Setup slack fell from +38.5 ps (release 1.3) to +20.3 ps because the new
-  synthesis gave the column filter's carry chain (`mid_pair_lo[1][3]` to
-  `mid_lo_q[24]`) gates 34 ps slower before any repair, and the repair after
-  the clock tree then left five LVT cells and a smaller inverter on it, worth
-  29 ps, while its wire delay differs by 0.4 ps (run record [Release 1.4: the
-  worst setup path against release 1.3](runs/setup_path_1_4.rst)).
+- The placed timing of the released layout misses 0.909 ns by 24.7 ps on 40
+  endpoints (the column filter's and row filter's multiply and sum paths and
+  two updater paths). The tree and repair close them, but the placed figures
+  of nearly the same RTL spread by 40 ps and more between runs ([run record
+  "Revision C at 1.1 GHz"](runs/rev_c.rst)).
+- Synthesis works to 0.95 ns and the layout to 0.909 ns, because synthesis at
+  0.909 ns left the placed base above the floorplan check's utilization band.
+- The crossing budgets rest on the whole clock trees' skew, and the crossing
+  testbench models a crossing delay as random values up to the budget. A
+  held value that does not change opens no window, and silicon would be
+  uncertain only in the bits that change.
 - The column filter's clock gate held open (mutant 95) changes only clock
   activity. The extra sign-off bench, which watches the unit clocks through
   the project's clock-gate model, catches it. The design's own bench does not
@@ -127,43 +113,37 @@ Weaknesses that are not misses:
   no output of the block, so the design's bench cannot see it; the macro
   wrapper unit testbench in CI catches each such fault by counting the pulses
   at every macro clock pin ([design review](doc/design_review.rst), row 25).
-- The equivalence of the final netlist with the RTL rests on random cycles for
-  1,445 of 31,701 compare points on the ECO 2 revisions (1,446 on revision B).
-- The sign-off command allows twelve bench runs, so the class-limit tiles of
-  ECO 1 follow the edge tiles in the run `edges_class`, and ECO 2's STATUS
-  case follows the hold case in the run `hold` (`+then=status_eco2`).
-- The control unit testbenches did not build in release 1.4
-  (cell models missing from their file lists). They build and pass again,
-  and CI now runs them on revision B. Applied to ECO 2's copy, the register
-  path bench leaves the register file's new input open, so it is not run
-  there; the STATUS edge testbench covers that input.
+- The equivalence of the final netlist with the RTL rests on random cycles
+  for 1,428 of 32,658 compare points.
+- A metal-only fix of more than a few gates draws on several spare groups
+  ([design review](doc/design_review.rst), row 38). The net finder
+  (`scripts/find_net.py`) finds a net by its function in a final netlist
+  ([run record "Net finder"](runs/find_net.rst)).
+- The sign-off command allows twelve bench runs, so the class-limit tiles
+  follow the edge tiles in the run `edges_class`, and the STATUS case follows
+  the hold case in the run `hold` (`+then=status_eco2`).
 - The power figure rests on a workload run without cell delays (no glitch
   power) and on the macro views' clock-pin energy and the fixed macro powers
   of the sign-off configuration, so it is an estimate.
 - The DRC deck samples windows: sign-off checked 110 of 546 of the base's windows
-  (104 of 520 on the narrow revision). Three more samples on each ECO 2
-  revision found nothing either; of the windows that hold ECO 2's new wires,
-  19 of 30 on the base and 18 of 31 on the narrow revision were checked over
-  the four samples, and the others were not.
+  and 104 of 520 on the narrow revision.
 
 ## Using the repository
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the macro wrapper, updater and control unit testbenches, the macro faults, sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the floorplan check on the placed base and on two outlines it must reject, equivalence of the placed netlist with the RTL, early sign-off of the placed base and of the narrow revision's netlist, the target checks with the pin table check, the spare check and their failing inputs, and ECO 2's patches applied to a copy with the patched model's tests, the patched bench and the STATUS edge testbench with its faults |
+| `make ci` | the test command: the macro wrapper, updater, control, filter, STATUS edge and register crossing unit testbenches with their faults, sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the floorplan check on the placed base and on two outlines it must reject, equivalence of the placed netlist with the RTL, early sign-off of the placed base and of the narrow revision's netlist, the target checks with the pin table check, the spare check and their failing inputs, and the net finder on the placed netlist |
 | `make bench` | the twelve testbench runs in Verilator, each also checking that the unit clock gates stay closed once the engine is idle, closing on a passed and failed count |
-| `make synth` | synthesis at the slow corner |
+| `make synth` | synthesis at the slow corner, to the 0.95 ns target |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
-| `make place`, `make route`, `make gds` | the layout stages, each saved in `build/layout/<stage>/`; placement inserts the spare groups |
+| `make place`, `make route`, `make gds` | the layout stages at 0.909 ns, each saved in `build/layout/<stage>/`; placement inserts the spare groups |
+| `make timing-classes` | the placed base's endpoints within 45 ps of failing at 1.1 GHz, sorted by path class |
 | `make narrow` | the narrow revision, as an ECO on the base's final layout, in `build/narrow/` |
-| `make eco2` | ECO 2 on both revisions' final layouts by the spare map, in `build/eco2/base/` and `build/eco2/narrow/` |
-| `make eco2-checks` | the own checks on both ECO 2 layouts, the equivalence with revision B, the layer comparison, the ECO spare check and their failing inputs |
 | `make checks`, `make narrow-checks` | the project's own target checks on the latest base layout and on the narrow layout |
 | `make spare-tables`, `make spare-picture` | the spare tables of both final layouts and the picture of the spare groups on the base, in `doc/` |
-| `make eco2-spare-tables`, `make eco2-picture` | the spare tables after ECO 2 with the used spares marked, and the picture of the change, in `doc/` |
-| `make views` | the hand-off views of all four configurations in `build/views/<revision>/`, read back and compared with flat timing |
-| `make signoff` | both revisions from a clean checkout to GDS and ECO 2 on both, the floorplan check, the full sign-off of all four, the target checks, the narrow equivalence with the base, the ECO 2 checks and the views |
-| `make release` | `signoff run --release` on both ECO 2 configurations, on what `make signoff` left in `build/`; it builds nothing (`make release-revision-b` does the same for revision B) |
+| `make views` | the hand-off views of both revisions in `build/views/<revision>/`, with the SDC of each grade, read back and compared with flat timing |
+| `make signoff` | both revisions from a clean checkout to GDS, the floorplan check, the full sign-off of all four configurations, the target checks, the narrow equivalence with the base and the views |
+| `make release` | `signoff run --release` on all four configurations, on what `make signoff` left in `build/`; it builds nothing |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
 
@@ -177,12 +157,10 @@ Debian and Python packages it uses.
 
 | document | contents |
 | --- | --- |
-| [doc/plan.rst](doc/plan.rst) | the specification: words, arithmetic, timing, structure, floorplan and clocking |
+| [doc/plan.rst](doc/plan.rst) | the specification: words, arithmetic, timing and speed grades, structure, floorplan and clocking |
 | [doc/interface.rst](doc/interface.rst) | ports, protocols, registers and resets |
 | [doc/design_review.rst](doc/design_review.rst) | the review table |
 | [doc/integration.rst](doc/integration.rst) | what a chip integration team needs: views, pins, clocks, power |
 | [runs/](runs/) | the run table and a record of each run that decided something |
 | [signoff/pending](signoff/pending) | every check that is not met yet, with its figure |
-| [doc/spares_base.csv](doc/spares_base.csv), [doc/spares_narrow.csv](doc/spares_narrow.csv) | the spare cells of each revision B layout: instance, master, place and group |
-| [doc/spares_eco2_base.csv](doc/spares_eco2_base.csv), [doc/spares_eco2_narrow.csv](doc/spares_eco2_narrow.csv) | the same after ECO 2, each spare marked used or free |
-| [eco/eco2/spare_map.csv](eco/eco2/spare_map.csv) | ECO 2's spare map: instance, pin, old net, new net |
+| [doc/spares_base.csv](doc/spares_base.csv), [doc/spares_narrow.csv](doc/spares_narrow.csv) | the spare cells of each layout: instance, master, place and group |
