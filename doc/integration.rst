@@ -487,9 +487,10 @@ release     outline (w x h)         change
                                     1.1 GHz and signed off at 1.1 and 1.0 GHz
                                     on the same layouts, crossing budgets in
                                     functional mode (make signoff on a clean
-                                    checkout of ``54d265e``: SIGNOFF PASS for
-                                    three configurations, the fourth stopped
-                                    by a full disk; release bars of 1 of four)
+                                    checkout of ``c6bfa28``: SIGNOFF PASS for
+                                    all four configurations, exit status 0;
+                                    release bars of all four passed on the
+                                    same build)
 =========== ======================= ==========================================
 
 Release 1.5 stays buildable from commit ``aa9481b``, release 1.4 from

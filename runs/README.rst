@@ -297,6 +297,15 @@ timing with its extraction, "sign-off" figures come from the sign-off command.
      - 0
      - 0
      - 58,825 cells with 1,332 spares, 50.45% placed, 51.16% and 52.76% routed, 78.7 mW at 1.0 GHz and 83.3 mW at 1.1 GHz
+   * - release 1.6, revision C, both revisions at 1.0 and 1.1 GHz, from a clean checkout with the machine to itself
+     - ``c6bfa28``
+     - sign-off (SIGNOFF PASS for all four configurations, make signoff exit status 0); release bars (make release on the same build: PASS for all four, exit status 0, 30 of 30 and 19 of 20 mutants on each)
+     - +106.3, +106.3, +15.3, +15.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - the same final DEFs as ``54d265e``'s (MD5); 78.7 mW at 1.0 GHz and 83.3 mW at 1.1 GHz, IR drop 0.91% and 1.00%
 
 Records: ``synth_first.rst`` (threshold-voltage mix and worst paths),
 ``signoff_first.rst`` (the first full sign-off, failures by class),

@@ -102,7 +102,22 @@ What was not done
 Sign-off
 --------
 
-``make signoff`` on a clean clone of ``54d265e`` (started at ``8e2dc61``, which differs only in ``runs/signoff.csv``, and fast-forwarded before any record check) laid out both revisions with the final DEFs of the recorded layouts and gave SIGNOFF PASS for ``pec_engine``, ``pec_engine_narrow`` and ``pec_engine_1100mhz``. A full disk then stopped the sign-off of ``pec_engine_narrow_1100mhz`` in its mutant check, and make signoff ended without the base's own checks, the views or an exit status. On the same build the base's own checks and the views of both revisions were then run and passed. The sign-off of ``pec_engine_narrow_1100mhz`` was started again on the same build and had not ended when this release landed, so that configuration has no SIGNOFF PASS yet; its setup (+15.3 ps), hold (+9.0 ps) and power (83.3 mW) come from the ``signoff run --record`` of the same layout (runs table). The release bars passed for ``pec_engine``. The runs for ``pec_engine_narrow``, ``pec_engine_1100mhz`` had not ended when this release landed. ``pec_engine_narrow_1100mhz``'s release bars were not run.
+``make signoff`` on a clean clone of ``c6bfa28``, alone on the machine from 21:27 to 23:14 on 2026-12-25, laid out both revisions with the final DEFs of the recorded layouts (MD5 ``44d4a806`` base, ``af300f87`` narrow), gave SIGNOFF PASS for all four configurations, passed the project's own checks on both layouts and the narrow revision's equivalence with the base, built and read back the views of both revisions with the SDC of each grade, and ended with exit status 0. ``make release`` then ran on the same build from 23:21 to 01:01 (2026-12-26) and ended with exit status 0: the release bars passed for all four configurations with nothing open, each with 30 of 30 mutants, 19 of 20 control mutants (survivor 95, the column filter's clock gate held open) and coverage of 100% of lines and 99.5% of branches.
+
+Two earlier attempts are not counted. ``make signoff`` on a clean clone of ``54d265e`` (started at 16:13 the same day) gave SIGNOFF PASS for three configurations before a full disk stopped the fourth in its mutant check. A first clean clone of ``c6bfa28``, started at 20:55, ran ``make release`` beside ``make signoff``; four sign-off runs starting together took 43 GB of 47 GB (one-minute samples), the kernel killed the sign-off run of ``pec_engine_narrow``, and both makes were stopped and their build deleted.
+
+Excerpt of the counted run's log:
+
+.. code-block:: text
+
+   SIGNOFF PASS pec_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pec_engine_narrow: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS pec_engine_1100mhz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pec_engine_narrow_1100mhz: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   clock: clk reaches 10308 sinks (22 macro pins), insertion 239.5 to 285.2 ps, skew 45.7 ps
+   vt: pass, SLVT share 14.9% is within 35.0%
+   make signoff exit status: 0
+   make release exit status: 0
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +131,7 @@ Sign-off
      - +20.3 ps
      - +106.3 ps
      - +15.3 ps
-     - +15.3 ps (recorded)
+     - +15.3 ps
    * - worst hold, FF
      - +8.7 ps
      - +9.0 ps
@@ -151,12 +166,12 @@ Sign-off
      - 78.8 mW
      - 78.7 mW
      - 83.3 mW
-     - 83.3 mW (recorded)
+     - 83.3 mW
    * - IR drop, worse rail
      - 0.89%
      - 0.91%
      - 1.00%
-     - not run
+     - 1.00%
    * - insertion delay, SS (own check)
      - 222.5 to 269.7 ps, skew 47.2 ps
      - 239.5 to 285.2 ps, skew 45.7 ps
@@ -176,7 +191,7 @@ Sign-off
      - 110 of 546
      - 110 of 546, narrow 104 of 520
      - 110 of 546
-     - not run to the end
+     - 104 of 520
 
 The worst setup path is the same at both grades, the row buffer's macro read
 into the rasterizer, and its slack differs by the 91 ps of the period. Its

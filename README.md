@@ -19,11 +19,11 @@ outline, pins, pin order, layers and abstract of release 1.4. The base
 (`pec_engine`) and the narrow revision (`pec_engine_narrow`, the base with
 the east strip of 3% removed by an ECO on the base's routed layout) are each
 signed off at both grades: `pec_engine` and `pec_engine_narrow` at 1.0 GHz,
-`pec_engine_1100mhz` and `pec_engine_narrow_1100mhz` at 1.1 GHz. The figures come from `make signoff` on a clean checkout of commit `54d265e` (run record [Revision C at 1.1 GHz](runs/rev_c.rst)), which gave SIGNOFF PASS for `pec_engine`, `pec_engine_narrow` and `pec_engine_1100mhz`; the Status section says what stopped it on the fourth configuration and what was run again on the same build. The narrow revision's 1.1 GHz setup and power come from the `signoff run --record` of the same layout.
+`pec_engine_1100mhz` and `pec_engine_narrow_1100mhz` at 1.1 GHz. The figures come from `make signoff` on a clean checkout of commit `c6bfa28` (run record [Revision C at 1.1 GHz](runs/rev_c.rst)), which gave SIGNOFF PASS for all four configurations and ended with exit status 0; `make release` then ran the release bars of all four on the same build (Status below).
 
 | target | required | base, 1.0 GHz | base, 1.1 GHz | narrow, 1.0 GHz | narrow, 1.1 GHz |
 | --- | --- | --- | --- | --- | --- |
-| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, and 1.1 GHz for the speed grade | setup slack +106.3 ps (worst mode and corner) | +15.3 ps | +106.3 ps | +15.3 ps (recorded) |
+| core clock, SS 0.63 V 100 C, 5% OCV, 30 ps setup uncertainty | 1.0 GHz, and 1.1 GHz for the speed grade | setup slack +106.3 ps (worst mode and corner) | +15.3 ps | +106.3 ps | +15.3 ps |
 | hold at FF, 8 ps uncertainty | no negative slack | +9.0 ps | +9.0 ps | +9.0 ps | +9.0 ps |
 | register clock, scan shift | 100 MHz | met in both modes | met | met | met |
 | shot input / dose output port budgets | 450 ps / 400 ps at both grades | met, referred to the mean clock arrival | met | met | met |
@@ -34,8 +34,8 @@ signed off at both grades: `pec_engine` and `pec_engine_narrow` at 1.0 GHz,
 | utilization routed | base at most 54%, narrow at most 56% | 51.16% | same layout | 52.76% | same layout |
 | outline | height 1.25 x width, die area at most 50,400 um2 | 200.448 x 250.56 um, 50,224 um2 | same | 194.4 x 250.56 um, 48,709 um2 | same |
 | layers | signals M1 to M7, power M8 and M9 | met | met | met | met |
-| static IR drop per rail | at most 2% | 0.91% (6.4 mV) | 1.00% (7.0 mV) | 0.91% (6.4 mV) | not run to the end |
-| power on the workload run, TT, with 29.0 mW of fixed macro power | goal at most 105.2 mW | 78.7 mW | 83.3 mW | 78.7 mW | 83.3 mW (recorded) |
+| static IR drop per rail | at most 2% | 0.91% (6.4 mV) | 1.00% (7.0 mV) | 0.91% (6.4 mV) | 1.00% (7.0 mV) |
+| power on the workload run, TT, with 29.0 mW of fixed macro power | goal at most 105.2 mW | 78.7 mW | 83.3 mW | 78.7 mW | 83.3 mW |
 | tile time, full tile of 4,096 shots (workload), three passes | at most 27,000 cycles | 26,499 cycles | same cycles | same RTL | same RTL |
 | tile time, every shot across a word and a row edge | at most 27,000 cycles | 26,496 cycles (`straddled`) | same cycles | same RTL | same RTL |
 | tile time at the edge of the class, 64 such shots in every row | at most 27,000 cycles | 26,496 cycles (`class_edge`) | same cycles | same RTL | same RTL |
@@ -53,30 +53,35 @@ estimates. The layout picture shows the routed base.
 
 ## Status
 
-Release 1.6 is not yet signed off as one run. `make signoff` on a clean clone
-started at commit `8e2dc61` (16:13); before any sign-off run reached its
-record check, the clone was fast-forwarded to `54d265e`, which adds only the
-recorded `runs/signoff.csv`. It laid out both revisions again with the final
-DEFs on which the figures were recorded (MD5 `44d4a806` base, `af300f87`
-narrow) and gave SIGNOFF PASS for `pec_engine` (29 passed),
-`pec_engine_narrow` (30) and `pec_engine_1100mhz` (29), with the narrow
-revision's own checks and its equivalence with the base passing. At 18:57
-the disk filled while release runs shared the machine: the sign-off of
-`pec_engine_narrow_1100mhz` stopped in its mutant check with "No space left
-on device", and make signoff ended without the base's own checks, the views
-or an exit status. After space was freed, on the same build: the base's own
-checks passed (`make -k checks narrow-equivalence`, exit 0: floorplan band
-50.45%, SLVT 14.9%, insertion and skew, outline, layers and routed
-utilization, scan shift, the four-state reset run, the pin table and the
-spare check), and the views of both revisions were built with the SDC of each
-grade and read back (`make views`, exit 0). Each revision's `pins.csv` and
-LEF equal release 1.4's. The sign-off of `pec_engine_narrow_1100mhz` was started again on the same build and had not ended when this release landed, so that configuration has no SIGNOFF PASS yet; its setup (+15.3 ps), hold (+9.0 ps) and power (83.3 mW) come from the `signoff run --record` of the same layout (runs table).
+Release 1.6 is signed off at both grades on both revisions. `make signoff` on
+a clean clone of commit `c6bfa28`, with the machine to itself (2026-12-25, 21:27 to
+23:14), laid out both revisions again with the final DEFs on which the
+figures were recorded (MD5 `44d4a806` base, `af300f87` narrow) and gave
+SIGNOFF PASS for `pec_engine` (29 passed), `pec_engine_narrow` (30),
+`pec_engine_1100mhz` (29) and `pec_engine_narrow_1100mhz` (30). The project's
+own checks passed on both layouts (floorplan band 50.45%, SLVT 14.9%,
+insertion and skew, outline, layers and routed utilization, scan shift, the
+four-state reset run, the pin table and the spare check), the narrow netlist
+was proved equal to the base's, and the views of both revisions were built
+with the SDC of each grade and read back. It ended with exit status 0. Each
+revision's `pins.csv` and LEF equal release 1.4's (MD5).
 
-`make release-base` (release bars of `pec_engine`) passed on the same build:
-30 of 30 mutants and 19 of 20 control mutants (survivor 95, as before),
-coverage 100% of lines and 99.5% of branches. The release runs of
-`pec_engine_narrow` and `pec_engine_1100mhz` died with the full disk and were
-started again. The release bars passed for `pec_engine`. The runs for `pec_engine_narrow`, `pec_engine_1100mhz` had not ended when this release landed. `pec_engine_narrow_1100mhz`'s release bars were not run.
+`make release` then ran on the same build, after `make signoff` had ended
+(23:21 to 01:01 the next day), and ended with exit status 0: the release bars passed for
+all four configurations with nothing open, each with 30 of 30 mutants, 19 of
+20 control mutants (survivor 95, as before; see the weaknesses below) and
+coverage of 100% of lines and 99.5% of branches.
+
+Two earlier attempts did not end cleanly, and neither is counted. In the
+run started at 16:13, at commit `54d265e`, the disk filled while release runs
+shared the machine, and the sign-off of `pec_engine_narrow_1100mhz` stopped
+in its mutant check. A first clean clone of `c6bfa28`, started at 20:55, ran
+`make release` beside `make signoff`: four sign-off runs starting together
+took 43 GB of the machine's 47 GB, and the kernel killed the sign-off run of
+`pec_engine_narrow`. Both makes were stopped and their build deleted. In
+the counted run, two sign-off runs starting together peaked at 28 GB; `make
+signoff` and `make release` each run at most two sign-off runs at once, and
+should not be run side by side on a machine of this size.
 
 The RTL of revision C is frozen from commit `c1ace09`. Release 1.5 stays
 buildable from commit `aa9481b`, release 1.4 from `67c8510`, release 1.3 from
@@ -89,7 +94,6 @@ Open (the clustered tile as listed in the [pending list](signoff/pending)):
   steady state, over the 27,000-cycle bound. Such a tile lies outside the
   specification's class (no more than 64 shots in any row), and the record
   fetch limits it ([design review](doc/design_review.rst), rows 6 and 17).
-- Release 1.6 is not signed off by one `make signoff` with exit status 0, and the release bars have not passed on all four configurations (Status above). Both runs must be made again on a clean checkout with the disk kept free.
 
 Weaknesses that are not misses:
 
