@@ -48,10 +48,11 @@ on the word. ``shot_in_ready``, ``dose_out_valid`` and ``dose_out_data`` come
 straight from flops (through one gate with the reset), and the engine samples
 ``dose_out_ready`` and the input word into flops.
 
-The shot input accepts a word every cycle while it has room. A tile header
-waits at the head of its two-word buffer while both banks are in use or
-CONTROL.hold is set, and ``shot_in_ready`` falls once the word behind the
-header has arrived too. The dose output gives a word every cycle while
+The shot input accepts a word every cycle, except during a core reset and
+once a waiting header has a word behind it. A tile header waits at the head
+of its two-word buffer while both banks are in use or CONTROL.hold is set,
+and ``shot_in_ready`` falls once the word behind the header, an idle word
+too, has arrived. The dose output gives a word every cycle while
 the formatter takes them. It may hold its words back for any time, and the
 engine stops behind it without losing or reordering anything.
 
@@ -74,8 +75,10 @@ of ``reg_ack``. ``reg_rdata`` holds its value until the next read completes.
 The front end loads your inputs on the ``reg_clk`` edge that takes
 ``reg_req`` and passes these copies to the core, so the core never sees them
 change during an access, at either speed grade.
-An access takes about three ``reg_clk`` cycles and six ``clk`` cycles each
-way.
+``reg_ack`` rises on the third ``reg_clk`` edge after the edge that takes
+``reg_req``, and falls on the third ``reg_clk`` edge after the edge that sees
+``reg_req`` low. After a core reset, the core serves no access for 31 ``clk``
+cycles.
 
 All registers are 32 bits wide. Unused bits read as 0, writes to read-only
 registers and to unlisted addresses are ignored, and unlisted addresses read
@@ -91,7 +94,7 @@ address name          bits reset     meaning
 0x02    EXCLUDED      15:0 0         excluded shots since reset (RO, wraps)
 0x03    DISCARDED     15:0 0         shots discarded beyond 4,096 (RO, wraps)
 0x04    PROTOCOL      15:0 0         words dropped outside a tile (RO, wraps)
-0x05    TILES         15:0 0         tiles whose last word was sent (RO, wraps)
+0x05    TILES         15:0 0         tiles finished (RO, wraps)
 0x08-0d BACK_COEF0-5  11:0 0         backscatter coefficients k[0..5]
 0x10-15 MID_COEF0-5   11:0 0         mid-range coefficients k[0..5]
 0x18    BACK_WEIGHT   15:0 0         backscatter weight
@@ -103,7 +106,9 @@ address name          bits reset     meaning
 ======= ============= ==== ========= ======================================
 
 At 9 taps, BACK_COEF5 and MID_COEF5 exist but are not used. TILES counts a
-tile when the updater hands its last word to the output.
+tile once the updater has handed its last word to the output and the column
+filter has written the last exposure row of its third pass, whichever is
+later.
 
 STATUS.waiting comes with ECO 2. It is 1 while a tile header is at the head of
 the shot input and is not taken, because CONTROL.hold is set or both banks are
@@ -129,11 +134,14 @@ Where requests meet
   while hold is set, so no tile gets a mix of old and new values. Hold does not
   stop a tile that is already open.
 - Writes to the bank being filled cannot happen: the intake fills only a free
-  bank, and a bank is free once the previous tile in it has handed its last
-  word to the output.
+  bank, and a bank is free once the updater has handed the last word of the
+  previous tile in it to the output and the column filter has written the
+  last exposure row of that tile's third pass, whichever is later.
 - Back-to-back tiles: the next tile's words are taken as soon as a bank is
   free. A third tile waits, with ``shot_in_ready`` low at its header, until
-  the first has been output.
+  the updater has handed the first tile's last word to the output and the
+  column filter has written the last exposure row of its third pass,
+  whichever is later.
 - Output held off: with ``dose_out_ready`` low the engine keeps every result,
   stops its passes where they need room, and goes on exactly where it stopped.
 - The counters and STATUS read their value at the moment the access reaches
@@ -158,7 +166,11 @@ rst_n low               ``shot_in_ready`` and ``dose_out_valid`` low at once.
                         Tiles in flight, stored shots and output words are
                         lost. Registers return to reset values. A register
                         access waits, and completes after the core leaves
-                        reset.
+                        reset. An access that the core served just before
+                        ``rst_n`` fell can still be acknowledged during the
+                        reset. If ``reg_req`` is still high when the core
+                        leaves reset, the core serves the access again, so
+                        a write takes effect after the reset.
 rst_n released          ``shot_in_ready`` rises on the second rising ``clk``
                         edge after the release, so a waiting word is taken on
                         the third. A release that falls within the recovery
@@ -169,11 +181,15 @@ reg_rst_n low           ``reg_ack`` low at once. The front end forgets the
                         reached the core may have taken effect. The core keeps
                         running.
 reg_rst_n released      Within four ``reg_clk`` edges a new access is taken.
+                        A request that is still high is then taken as a new
+                        access.
 both low                Both of the above. Each reset must meet its own
                         minimum length.
 ======================= ====================================================
 
 The minimum lengths are 8 cycles of ``clk`` for ``rst_n`` and 8 cycles of
-``reg_clk`` for ``reg_rst_n``. No port accepts a transfer while the logic
+``reg_clk`` for ``reg_rst_n``. ``reg_clk`` may stop between accesses, but
+must run while ``reg_rst_n`` is low. At power-up, keep ``rst_n`` low until
+``reg_rst_n`` has been low for its minimum length. No port accepts a transfer while the logic
 behind it is in reset. Because no register clears on read, an access that a
 reset makes you repeat does no harm.

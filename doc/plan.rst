@@ -78,7 +78,8 @@ Tile rules
 
 - The sequence number counts the shots of a tile from 0, in arrival order.
   Shots beyond the 4,096th are accepted, discarded and counted in DISCARDED,
-  and the tile's last output word carries the error flag.
+  and the tile's last output word carries the error flag. A discarded shot
+  is not checked for exclusion and does not count in EXCLUDED.
 - A shot is excluded when its grid column is at or beyond the tile's columns,
   its grid row is at or beyond the tile's rows, or its grid row is lower than
   the grid row of the last shot of the same tile stored without the excluded
@@ -171,8 +172,9 @@ the tile's shot count and discard flag, set at its tile end.
 
 STATUS has one bit in revision B, idle (bit 0), which is 1 when no tile is
 open or in flight. A tile is in flight from the acceptance of its header until
-the updater hands its last word to the output, and two tiles in flight fill
-both banks. ECO 2 (release 1.5) adds bit 1, waiting, and changes nothing else.
+the updater has handed its last word to the output and the column filter has
+written the last exposure row of its third pass, whichever is later, and two
+tiles in flight fill both banks. ECO 2 (release 1.5) adds bit 1, waiting, and changes nothing else.
 It is 1 when the word at the head of the intake's input buffer is a tile
 header, no tile is open, and the sequencer does not let a tile open because
 CONTROL.hold is set or two tiles are in flight. A header inside an open tile
@@ -207,7 +209,8 @@ spare                       1
 A pass therefore takes (R + H) * P + 22 cycles: 8,854 for 128 x 64 at 11
 taps and 8,726 at 9 taps. Passes and tiles follow back to back, so a stream of
 full tiles takes 3 * (R + H) * P = 26,496 cycles a tile in the steady state,
-against the limit of 27,000.
+against the limit of 27,000. A tile of few rows takes longer, because the
+first shots of each pass wait for the last updates of the pass before.
 
 The rasterizer takes one cycle for each shot that is not excluded, because a
 shot updates one word in each row it covers. A shot waits while the row
@@ -394,7 +397,9 @@ the counters below, so that no unit needs to know how far another has got.
   of the previous pass has written shot s back. Both walk the bank in
   sequence order, so one pointer comparison is the whole store interlock.
 - A bank is released, and may take the next header, once the updater has
-  handed the last word of that tile's third pass to the output.
+  handed the last word of its tile to the output and the column filter has
+  written the last exposure row of that tile's third pass, whichever is
+  later.
 - The line buffers hold row-filtered rows t - 2H to t - 1 of the current job
   while row t arrives, two rows of both terms a word (row slot t mod 2H,
   macro slot / 2, half slot mod 2, back term in the low 16 bits of the half),
