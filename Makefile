@@ -114,6 +114,8 @@ ci-macros:
 	@echo "ci: register crossing testbench at both grades and its faults"
 	OUT=$(abspath $(BUILD))/unit_crossings tests/unit/crossings/run.sh tests
 	OUT=$(abspath $(BUILD))/unit_crossings_faults tests/unit/crossings/run.sh faults
+	@echo "ci: rasterizer and row buffer unit testbench and its faults"
+	OUT=$(abspath $(BUILD))/unit_raster tests/unit/raster/run.sh
 
 # The base is laid out first and the narrow revision as an ECO on it. Both layouts are signed off
 # side by side at the 1.0 GHz grade, then at the 1.1 GHz grade, while the project's own checks cover

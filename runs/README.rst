@@ -325,4 +325,6 @@ gates), ``eco1_bench.rst`` (the testbench of ECO 1), ``eco1.rst``
 1.3), ``eco2_bench.rst`` and ``eco2_status_edges.rst`` (the testbenches of
 ECO 2), ``eco2.rst`` (release 1.5, the metal-only ECO 2 on both
 revisions), ``find_net.rst`` (the net finder on release 1.5's and revision
-C's netlists) and ``rev_c.rst`` (release 1.6, revision C at 1.1 GHz).
+C's netlists), ``rev_c.rst`` (release 1.6, revision C at 1.1 GHz) and
+``raster_unit_tb.rst`` (the rasterizer unit testbench's lint list, and the
+testbench in CI).

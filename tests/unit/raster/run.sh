@@ -3,8 +3,9 @@
 
 set -u
 
-root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit_raster
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${OUT:-$root/build/unit_raster}
 logs=$build/logs
 mkdir -p "$logs"
 cd "$root"
@@ -12,12 +13,15 @@ cd "$root"
 passed=0
 failed=0
 
-# lint both units, allowing only unused-signal warnings
+# Lint both units, allowing only unused-signal warnings. The row buffer's macro
+# wrapper gates its clocks, so the clock gate and its cell model join the list,
+# and the cell model itself is not linted (lint_models.vlt).
 echo "raster: lint"
 if verilator --lint-only -Wall -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM --top-module rasterizer \
      rtl/pec_pkg.sv rtl/rasterizer.sv > "$logs/lint_rasterizer.log" 2>&1 \
-   && verilator --lint-only -Wall --top-module row_buffer \
-     rtl/row_buffer.sv rtl/sram_2p_64x64.sv tb/models/fakeregfile_64x64.sv > "$logs/lint_row_buffer.log" 2>&1; then
+   && verilator --lint-only -Wall --top-module row_buffer "$here/lint_models.vlt" \
+     rtl/row_buffer.sv rtl/sram_2p_64x64.sv rtl/clock_gate.sv tb/models/icg_cell.sv \
+     tb/models/fakeregfile_64x64.sv > "$logs/lint_row_buffer.log" 2>&1; then
   echo "raster: lint passed"
   passed=$((passed + 1))
 else

@@ -83,6 +83,13 @@ the counted run, two sign-off runs starting together peaked at 28 GB; `make
 signoff` and `make release` each run at most two sign-off runs at once, and
 should not be run side by side on a machine of this size.
 
+Since that run, the interface guide and the specification have been
+corrected (when a tile ends, tiles of few rows, the shot input's ready, and
+the register port's timing, resets and clock), and the rasterizer unit
+testbench runs in `make ci` ([run record "Rasterizer unit testbench in
+CI"](runs/raster_unit_tb.rst)). Neither change touches the RTL, constraints
+or layout, so the figures above stand.
+
 The RTL of revision C is frozen from commit `c1ace09`. Release 1.5 stays
 buildable from commit `aa9481b`, release 1.4 from `67c8510`, release 1.3 from
 `ce92a53`, release 1.2 from `2a84fd7` and release 1.1 from `d70b886`. The
@@ -136,7 +143,7 @@ Weaknesses that are not misses:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: the macro wrapper, updater, control, filter, STATUS edge and register crossing unit testbenches with their faults, sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the floorplan check on the placed base and on two outlines it must reject, equivalence of the placed netlist with the RTL, early sign-off of the placed base and of the narrow revision's netlist, the target checks with the pin table check, the spare check and their failing inputs, and the net finder on the placed netlist |
+| `make ci` | the test command: the macro wrapper, updater, control, filter, rasterizer and row buffer, STATUS edge and register crossing unit testbenches with their faults, sign-off of lock, design, bench, coverage and mutants, the model's tests, the flow through global placement with its checks, the floorplan check on the placed base and on two outlines it must reject, equivalence of the placed netlist with the RTL, early sign-off of the placed base and of the narrow revision's netlist, the target checks with the pin table check, the spare check and their failing inputs, and the net finder on the placed netlist |
 | `make bench` | the twelve testbench runs in Verilator, each also checking that the unit clock gates stay closed once the engine is idle, closing on a passed and failed count |
 | `make synth` | synthesis at the slow corner, to the 0.95 ns target |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
