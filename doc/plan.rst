@@ -174,14 +174,14 @@ STATUS has one bit in revision B, idle (bit 0), which is 1 when no tile is
 open or in flight. A tile is in flight from the acceptance of its header until
 the updater has handed its last word to the output and the column filter has
 written the last exposure row of its third pass, whichever is later, and two
-tiles in flight fill both banks. ECO 2 (release 1.5) adds bit 1, waiting, and changes nothing else.
-It is 1 when the word at the head of the intake's input buffer is a tile
-header, no tile is open, and the sequencer does not let a tile open because
-CONTROL.hold is set or two tiles are in flight. A header inside an open tile
-is a protocol error and gives 0. The bit has no state of its own, so it is 0
-in a core reset, which empties the input buffer, and it falls in the cycle in
-which the header is accepted. A read returns the bit of the cycle in which the
-core serves it, as it does for the counters.
+tiles in flight fill both banks. ECO 2 (release 1.5) adds bit 1, waiting, and
+changes nothing else. It is 1 when the word at the head of the intake's input
+buffer is a tile header, no tile is open, and the sequencer does not let a
+tile open because CONTROL.hold is set or two tiles are in flight. A header
+inside an open tile is a protocol error and gives 0. The bit has no state of
+its own, so it is 0 in a core reset, which empties the input buffer, and it
+falls in the cycle in which the header is accepted. A read returns the bit of
+the cycle in which the core serves it, as it does for the counters.
 
 Timing and throughput
 ---------------------
